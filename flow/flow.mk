@@ -96,9 +96,12 @@ check-floorplan: place
 
 # The check must fail on a database with known faults.
 check-floorplan-test: place
-	$(OPENROAD_PYTHON) tests/check_floorplan/break_floorplan.py $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/broken.odb
+	$(OPENROAD_PYTHON) tests/check_floorplan/break_floorplan.py $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/broken.odb \
+	  > $(FLOW_DIR)/logs/break-floorplan.log
 	! $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/broken.odb > $(FLOW_DIR)/logs/check-floorplan-test.log
 	@cat $(FLOW_DIR)/logs/check-floorplan-test.log
 	grep -q "FAIL  orientation" $(FLOW_DIR)/logs/check-floorplan-test.log
 	grep -q "FAIL  m7-bands" $(FLOW_DIR)/logs/check-floorplan-test.log
 	grep -q "FAIL  pins" $(FLOW_DIR)/logs/check-floorplan-test.log
+	net=$$(sed -n 's/^break_floorplan.py: wire of \(.*\) on M7.*/\1/p' $(FLOW_DIR)/logs/break-floorplan.log); \
+	  test -n "$$net" && grep "FAIL  m7-clear" $(FLOW_DIR)/logs/check-floorplan-test.log | grep -qF "$$net M7"

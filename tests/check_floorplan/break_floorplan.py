@@ -33,4 +33,26 @@ odb.dbBox.destroy(box)
 die = block.getDieArea()
 odb.dbBox.create(pin, layer, 50000, die.yMax() - height, 50000 + width, die.yMax())
 
+# a routed signal wire that climbs from M6 to M7 inside the narrowest
+# remaining band, for the band check's routed-wire path
+tech = database.getTech()
+m6, m7 = tech.findLayer("M6"), tech.findLayer("M7")
+band = min((obstruction.getBBox() for obstruction in block.getObstructions()
+            if obstruction.getBBox().getTechLayer().getName() == "M7"),
+           key=lambda box: box.xMax() - box.xMin())
+via = next(via for via in tech.getVias() if via.getBottomLayer() == m6 and via.getTopLayer() == m7)
+net = next(net for net in block.getNets()
+           if net.getSigType() == "SIGNAL" and net.getWire() is None and net.getName().startswith("u_"))
+x = (band.xMin() + band.xMax()) // 2
+y = (band.yMin() + band.yMax()) // 2
+encoder = odb.dbWireEncoder()
+encoder.begin(odb.dbWire.create(net))
+encoder.newPath(m6, "ROUTED")
+encoder.addPoint(x - 2000, y)
+encoder.addPoint(x, y)
+encoder.addTechVia(via)
+encoder.addPoint(x, y + 2000)
+encoder.end()
+print(f"break_floorplan.py: wire of {net.getName()} on M7 at x = {x / 1000:.3f} um")
+
 odb.write_db(database, target)
