@@ -8,6 +8,8 @@ PYTHON       ?= python3
 SIGNOFF      ?= signoff
 CONFIG       ?= signoff/cortes_teq.toml
 JOBS         ?= 4
+# e.g. --record, to write the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .DEFAULT_GOAL := all
 
@@ -52,7 +54,7 @@ early: place
 # not hide the next, and the target fails if any did.
 signoff: finish
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \
 	$(MAKE) --no-print-directory dft DFT_ODB=$(FLOW_DIR)/8_final.odb DFT_DEPS= || failed="$$failed dft"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

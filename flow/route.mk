@@ -4,6 +4,8 @@
 # ------------------------------------------------------------------------
 
 SHIFT_SDC   ?= constraints/cortes_teq_shift.sdc
+# Read after the tree only (eco_shift.tcl), as in the sign-off's shift mode
+SHIFT_MACROS_SDC ?= constraints/cortes_teq_shift_macros.sdc
 SUMMARY_TCL  = flow/scripts/summary.tcl
 PYTHON_EXE  ?= python3
 
@@ -14,11 +16,11 @@ CTS_CORES   ?= 6
 ROUTE_CORES ?= 8
 
 # $(1) is the thread count.
-route_openroad = SHIFT_SDC_FILE=$(SHIFT_SDC) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
+route_openroad = SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACROS_SDC_FILE=$(SHIFT_MACROS_SDC) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
   FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(1) \
   openroad -no_init -no_splash -threads $(1) -exit
 
-.PHONY: cts grt route finish check-final
+.PHONY: cts grt route eco-shift eco finish check-final
 
 cts: place
 	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC),$(CTS_CORES),$(FLOW_DIR)/6_cts.odb,\
@@ -34,6 +36,27 @@ route: grt
 	$(call stage,route,$(STAMPS)/grt flow/scripts/route.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES),$(FLOW_DIR)/7_route.odb,\
 	  $(call route_openroad,$(ROUTE_CORES)) flow/scripts/route.tcl)
 	@cat $(FLOW_DIR)/reports/7_route_summary.txt
+
+# Repair on the routed wires, in two stamped stages: hold in scan shift
+# (eco-shift), then the functional mode and the route of every changed
+# net (eco). ECO_HOLD_MARGIN is the functional hold margin and
+# ECO_SCAN_EARLY how much earlier the scan inputs may come in it (ps).
+# The stages are not yet ahead of finish: the first detailed route of
+# eco stopped at DRT-1231 (runs/r2-repair-on-routed-wires.rst).
+ECO_HOLD_MARGIN ?= 15
+ECO_SHIFT_HOLD_MARGIN ?= 10
+ECO_SCAN_EARLY  ?= 40
+
+eco-shift: route
+	$(call stage,eco-shift,$(STAMPS)/route flow/scripts/eco_shift.tcl flow/scripts/eco_common.tcl $(LIBRARY_TCL) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(ROUTE_CORES) $(ECO_SHIFT_HOLD_MARGIN),$(FLOW_DIR)/7_eco_shift.odb,\
+	  ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) $(call route_openroad,$(ROUTE_CORES)) flow/scripts/eco_shift.tcl)
+	@head -2 $(FLOW_DIR)/reports/7_eco_shift_hold_after.txt
+
+eco: eco-shift
+	$(call stage,eco,$(STAMPS)/eco-shift flow/scripts/eco.tcl flow/scripts/eco_common.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES) $(ECO_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(FLOW_DIR)/7_eco.odb,\
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_EARLY=$(ECO_SCAN_EARLY) ECO_LOG=$(FLOW_DIR)/logs/eco.log \
+	  $(call route_openroad,$(ROUTE_CORES)) flow/scripts/eco.tcl)
+	@cat $(FLOW_DIR)/reports/7_eco_summary.txt
 
 finish: route
 	$(call stage,finish,$(STAMPS)/route flow/scripts/finish.tcl flow/scripts/layout_image.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES),$(FLOW_DIR)/8_final.gds,\

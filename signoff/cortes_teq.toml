@@ -7,10 +7,15 @@ include  = ["signoff/cortes_teq.limits.toml", "signoff/cortes_teq.power.toml"]
 design   = "design.json"
 patience = 2
 
+# The final database and GDS lie in build/flow; -D final=FOLDER judges a
+# copy kept elsewhere, so that the flow can go on while a run reads it.
+[vars]
+final = "build/flow"
+
 [files]
 synth = "build/flow/results/asap7/cortes_teq/base/1_2_yosys.v"
-odb   = "build/flow/8_final.odb"
-gds   = "build/flow/8_final.gds"
+odb   = "$final/8_final.odb"
+gds   = "$final/8_final.gds"
 
 # ------------------------------------------------------------------------
 # Modes
@@ -22,7 +27,7 @@ sdc  = ["constraints/cortes_teq_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/cortes_teq_shift.sdc"]
+sdc  = ["constraints/cortes_teq_shift.sdc", "constraints/cortes_teq_shift_macros.sdc"]
 
 # ------------------------------------------------------------------------
 # Port budgets

@@ -1,0 +1,175 @@
+# ------------------------------------------------------------------------
+# eco.tcl
+# Functional repair on the extracted wires of the routed block, and the
+# route of every net that this stage or eco_shift.tcl changed
+# ------------------------------------------------------------------------
+#
+# The routed database keeps its placement and wires. New and resized
+# cells are legalized with every other cell locked, and only the nets
+# whose pins changed, or whose cells moved, lose their wires and are
+# routed again.
+
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/eco_common.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set reports  $flow_dir/reports
+file mkdir $reports
+read_db $flow_dir/7_eco_shift.odb
+set block [ord::get_db_block]
+source $flow_dir/7_eco_keys.tcl
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/7_route.spef
+}
+
+# Incremental global route follows the nets that change in this
+# session. The shift repair's nets changed in a session before, so each
+# is disconnected from one pin and connected again, which marks it.
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */ICG* */SDF*}]
+global_route -start_incremental
+set shift_nets [changed_nets $block]
+foreach net $shift_nets {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "eco: [llength $shift_nets] nets from the shift repair"
+
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $reports/7_eco_setup_before.txt
+hold_report $reports/7_eco_hold_before.txt
+
+# ------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------
+
+# Tie cells: one for each load, beside it, so that no constant net
+# crosses the die.
+lock_placed $block
+unset_dont_use [get_lib_cells {*/TIEHIx1_ASAP7_75t_R */TIELOx1_ASAP7_75t_R}]
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Scan inputs: the flow's extraction read hold at the chains' first SI
+# pins up to 34 ps above the sign-off's (runs R1 and S1), so their hold
+# is repaired against an input that may come ECO_SCAN_EARLY ps earlier.
+# This only adds to the flow's margin; the sign-off's SDC is unchanged.
+set_input_delay {*}[at_mean_arrival clk] -min -add_delay -$::env(ECO_SCAN_EARLY) [get_ports {scan_in[*]}]
+
+hold_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+hold_report $reports/7_eco_hold_repaired.txt
+
+legalize_changed $block
+global_connect
+
+# ------------------------------------------------------------------------
+# Nets to route again
+# ------------------------------------------------------------------------
+
+set touched [changed_nets $block]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $::inst_before $name] || [lindex [dict get $::inst_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts "eco: $changed new or resized cells, [llength $touched] nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+# ------------------------------------------------------------------------
+# Detailed route of the touched nets
+# ------------------------------------------------------------------------
+
+# On a routed block the router can stop at DRT-1231, a pin with no
+# access point, on a net that this stage did not touch. The pin's net
+# then loses its wires as well, and the route starts again; the
+# router writes nothing to the database before it ends. The pin's name
+# is read from this stage's log.
+proc unrouted_pins {log} {
+  set text [read [set in [open $log]]]
+  close $in
+  set pins {}
+  foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+set seen {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route \
+                 -output_drc $reports/7_eco_drc.rpt \
+                 -droute_end_iter 64 \
+                 -drc_report_iter_step 5 \
+                 -verbose 1} message]} {
+    break
+  }
+  set pins {}
+  foreach pin [unrouted_pins $::env(ECO_LOG)] {
+    if {$pin ni $seen} {
+      lappend pins $pin
+    }
+  }
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 4} {
+    error "eco: detailed route stopped: $message"
+  }
+  foreach pin $pins {
+    lappend seen $pin
+    set split [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the pin $pin"
+    }
+    # Every net of the pin's cell is routed again.
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: $pin has no access point; the nets of its cell are routed again"
+  }
+}
+
+check_antennas -report_file $reports/7_eco_antennas.txt
+write_db $flow_dir/7_eco.odb
+
+# ------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------
+
+set drc_count 0
+if {[file exists $reports/7_eco_drc.rpt]} {
+  set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/7_eco_drc.rpt]]
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/7_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/7_eco.spef
+}
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $reports/7_eco_paths.txt
+hold_report $reports/7_eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_electrical.txt
+write_summary $reports/7_eco_summary.txt \
+  [list "DRC markers" $drc_count "ECO cells" $changed "ECO nets" [llength $touched]]
