@@ -501,7 +501,11 @@ core                                                267.084 x 177.336 um
 utilization of that core                            51.98%
 ==================================================  ==============
 
-The outline is taken up at RTL freeze (``DIE_WIDTH = 269.244`` in
-``flow/flow.mk``). The layout of run R1 still uses the first outline of
-280.8 x 187.2 um, at 47.8%. A smaller core holds slightly fewer taps,
-which moves the figure by less than 0.1 point.
+RTL freeze is declared on the RTL of commit cf31160, and this is the
+outline that goes with it. It is built in the next full pass, which
+sets ``DIE_WIDTH = 269.244`` in ``flow/flow.mk`` and so starts again
+from the floorplan. The layouts of runs R1 and R2 still use the first
+outline of 280.8 x 187.2 um, at 47.8%. A smaller core holds slightly
+fewer taps, which moves the figure by less than 0.1 point. The cells
+that the repair on the routed wires adds (R2: about 2,400, mostly hold
+cells of under 0.1 um2) would move it by under half a point.

@@ -197,3 +197,15 @@ written false path in the functional mode, proved by the case analysis
 of ``scan_en``), a shift-mode treatment of the functional crossings
 between clk and pclk, separate tie cells at the synchronizers, and the
 ECO stage on the routed database for what is left.
+
+Later findings
+--------------
+
+The diagnosis of the second class above was wrong in its cause. The
+macros' clocks arrive about 250 ps after the pclk registers, not 100 ps,
+and the flow did not see these paths at all: its shift session held
+``test_mode`` at 1, and OpenSTA passes no clock edge through a clock gate
+whose SE pin is held at 1, so every register and macro behind a gate was
+untimed there. Run R2 (``r2-repair-on-routed-wires.rst``) gives the
+figures and the treatment. The whole sign-off runs on this database are
+recorded in ``s3-s4-whole-signoff.rst``.

@@ -33,11 +33,14 @@ R0     cf31160      detailed route  -         -        -         -          -   
 R1     cf31160      clock tree      +10.5     0        +14.8     -          -         120,447  16,111       r1-first-routed-run.rst
 R1     cf31160      global route    +3.6      0        +10.1     0          -         120,602  16,128       r1-first-routed-run.rst
 R1     cf31160      detailed route  +0.6      0        -1.2      0          0         120,602  16,128       r1-first-routed-run.rst
+R2     cf31160      repair (eco)    +5.0      0        +15.3     -          -         -        -            r2-repair-on-routed-wires.rst
 =====  ===========  ==============  ========  =======  ========  =========  ========  =======  ===========  ======================
 
 \* with LANES = 15. R0 was killed out of memory in the first iteration
 of detailed route. R1's routed figures come from the route stage's own
-extraction.
+extraction. R2's figures are the flow's after its repairs on R1's
+extracted wires, before the route of the changed nets, which stopped
+at DRT-1231 (2,429 new or resized cells).
 
 2 Sign-off runs
 ===============
@@ -128,5 +131,9 @@ F2     R1 final       floorplan check             9 of 10: utilization 47.8% on 
                                                   outline; M7 bands clear on the routed layout
 D3     R1 final       ``make dft``                scan shift, four-state (RTL and netlist) and
                                                   netlist BIST all pass
+F3     P4             ``make                      orientation, m7-bands, pins and m7-clear
+                      check-floorplan-test``      fail on the broken database; m7-clear names
+                                                  the M6-to-M7 wire planted in a band, so the
+                                                  routed-wire path is seen to fail
 =====  =============  ==========================  ===========================================
 

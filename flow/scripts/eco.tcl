@@ -58,6 +58,11 @@ unset_dont_use [get_lib_cells {*/TIEHIx1_ASAP7_75t_R */TIELOx1_ASAP7_75t_R}]
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 
+# A buffer at each port: the place stage removed the synthesis buffers
+# and added none there (S3: 15 ports met logic directly). buffer_ports
+# skips clocks and inputs under case analysis (scan_en, test_mode).
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
