@@ -23,7 +23,7 @@ route_openroad = SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACROS_SDC_FILE=$(SHIFT_MACRO
 .PHONY: cts grt route eco-shift eco finish check-final
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC),$(CTS_CORES),$(FLOW_DIR)/6_cts.odb,\
+	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(CTS_CORES),$(FLOW_DIR)/6_cts.odb,\
 	  $(call route_openroad,$(CTS_CORES)) flow/scripts/cts.tcl && $(call route_openroad,$(CTS_CORES)) flow/scripts/cts_shift.tcl)
 	@cat $(FLOW_DIR)/reports/6_cts_summary.txt $(FLOW_DIR)/reports/6_cts_shift_summary.txt
 

@@ -15,6 +15,13 @@ read_db $flow_dir/6_1_cts.odb
 # keeps their exceptions, so shift gets a session of its own.
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
+read_sdc $::env(SHIFT_MACROS_SDC_FILE)
+
+# test_mode holds every clock gate's SE pin at 1 in shift, and OpenSTA
+# then passes no clock edge through the gate, which would leave gated
+# registers and macros untimed here (run R2). Left free, both values
+# are timed, a superset of the mode.
+unset_case_analysis [get_ports test_mode]
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

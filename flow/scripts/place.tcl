@@ -53,6 +53,16 @@ source [file dirname [info script]]/stitch.tcl
 # Repair
 # ------------------------------------------------------------------------
 
+# A buffer at each port that switches, since remove_buffers above takes
+# the synthesis buffers (the sign-off found 15 ports meeting logic, S3).
+# buffer_ports skips clocks and inputs under case analysis.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# One tie cell for each load, beside it: a TIEHI net of 102 pins that
+# crossed the die gave the reset synchronizers a 774 ps slew (S3).
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
