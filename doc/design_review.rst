@@ -53,9 +53,9 @@ R5     serious   a table reload and a BIST start landed inside a          sets w
                                                                           while busy are refused
 R6     serious   the interleaved extrinsic path took six cycles           the step counter drives the table macro's       assertion in ``teq_decoder``;        pass P4
                                                                           address pins directly                           placed timing of the path
-R7     serious   an outline sized from synthesis missed 52% after         outline fixed from the first routed run's       utilization in the floorplan         open
+R7     serious   an outline sized from synthesis missed 52% after         outline fixed from the first routed run's       utilization in the floorplan         miss F2
                  scan and repair growth                                   cell area, at RTL freeze                        check on the routed layout
-R8     serious   the planned grid could not hold 2.4% drop                full M8 and M9 mesh, feed points under each     IR estimate on the floorplan;        est. I1
+R8     serious   the planned grid could not hold 2.4% drop                full M8 and M9 mesh, feed points under each     IR estimate on the floorplan;        pass S4
                                                                           pad, dense M7 outside the bands, macro clocks   sign-off ir at every full run
                                                                           gated per access
 R9     serious   the per-step recursion loop was left out of the cycle    the two halves of a burst alternate step by     ``FIGURE iteration_cycles`` of the   pass B3

@@ -215,6 +215,12 @@ lower the worst points (three more pairs of straps a pitch gave 0.90% on
 both nets) at the cost of three quarters of the M6 tracks there, and is
 kept for the case that the sign-off's workload power needs it.
 
+The sign-off's own static analysis on the routed database of run R1
+(run S4), at the workload's 44.6 mW with the same 22 feed points a net,
+reads 1.81% (12.6 mV) on VDD and 1.55% on VSS, against 2.4%. It runs
+at the typical corner with the macros' stated power, so these figures
+are estimates as well. The extra M6 over the bands is not needed.
+
 8 Runs
 ======
 

@@ -11,10 +11,11 @@ cortes-teq integration notes
 =======
 
 cortes-teq is one hard block, ``cortes_teq``, of 280.8 x 187.2 um in
-ASAP7. It is not signed off yet (``README.md`` lists what is open), so
-every figure below comes from the placed database and may move after
-routing. The views for integration (GDS, LEF, Liberty, netlist, SPEF and
-SDC) are not built yet. The ports are given in ``doc/interface.rst``,
+ASAP7. It is not signed off yet (``README.md`` lists what is open). The
+figures below come from the placed database unless a run is named; the
+routed database of run R1 and its whole sign-off (S3, S4) are recorded
+in ``runs/``. The views for integration (LEF, Liberty, SPEF and the
+top-level SDC) are not built yet. The ports are given in ``doc/interface.rst``,
 and the floorplan, grid and bumps in ``doc/floorplan.rst``.
 
 2 Clocks and resets
@@ -46,7 +47,10 @@ scan (east), func   450 ps     450 ps     BUFx4_ASAP7_75t_R    5 fF
 ==================  =========  =========  ===================  ======
 
 In the functional mode ``scan_en`` and ``test_mode`` must be held at 0,
-and in shift mode both at 1. ``scan_out`` carries each chain's last
+and in shift mode both at 1. In shift the macros take no hold check from
+the APB registers (``constraints/cortes_teq_shift_macros.sdc``): what a
+macro stores while the chains shift is discarded, and no test may read
+memory written in shift. Memory BIST runs in the functional mode. ``scan_out`` carries each chain's last
 functional register in the functional mode. ``dec_ready`` is registered
 at the port, so the decoded stream carries at most one word every two
 cycles (``doc/interface.rst`` section 3).

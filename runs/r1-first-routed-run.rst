@@ -208,4 +208,4 @@ and the flow did not see these paths at all: its shift session held
 whose SE pin is held at 1, so every register and macro behind a gate was
 untimed there. Run R2 (``r2-repair-on-routed-wires.rst``) gives the
 figures and the treatment. The whole sign-off runs on this database are
-recorded in ``s3-s4-whole-signoff.rst``.
+recorded in ``s3-s5-whole-signoff.rst``.
