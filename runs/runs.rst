@@ -76,6 +76,11 @@ C4     fea4067      CI from a clean clone (34 minutes)            4 passed, 0 fa
                                                                   bench, coverage, mutants), placement WNS
                                                                   -1.0 ps, early PASS (sdc 21/21, constrained
                                                                   19/19, exceptions 3/3), floorplan 10/10
+C5     c9534b2      ``.ci/run`` in a clean worktree, with port    4 passed, 0 failed: placement WNS -1.0 ps, TNS
+                    buffers and tie cells one a load in the       -2.1 ps, 115,047 cells (212 port buffers, 101
+                    place stage                                   TIEHI and 218 TIELO), early PASS (exceptions
+                                                                  3/3 with the shift macros' false path),
+                                                                  floorplan 10/10
 T1     P6 tree      gatesim, equiv, rtl, structure, crossings     gatesim 24/24 runs on both netlists, equiv pass;
                                                                   rtl: 60 registers unmatched, structure: lockup
                                                                   latch unlisted, crossings: scan_out[0] and [1]
@@ -93,6 +98,16 @@ S1     R1 final     placement, macros, grid, routing, antenna,    placement and 
                                                                   synchronizer tie net 774 ps); setup +24.0 ps (SS)
 S2     R1 final     drc, lvs                                      lvs passes (macros as black boxes); drc
                                                                   unfinished at this record
+S3     R1 final     whole run, both modes (stopped in its last    FAIL on stale pending rows (grid, drc, power,
+                    routing strips, VSS drop and record)          clocks, corners, parasitics pass); open: slack
+                                                                  (func hold -13.1 ps, shift hold -174.2 ps into
+                                                                  the macros), electrical (43 slew pins at SS,
+                                                                  15 unbuffered ports)
+S4     R1 final     whole run, both modes, with the shift         FAIL on one stale pending row (routing passes);
+                    macros' hold false path                       open: slack (hold -13.1 ps at SS on scan_in in
+                                                                  both modes), electrical; 26 passed; power
+                                                                  44.6 mW, IR 1.81% and 1.55%
+S5     R1 final     whole run, both modes, routing row removed    not finished at this commit
 =====  ===========  ============================================  ===================================================
 
 \* with LANES = 15.

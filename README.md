@@ -21,48 +21,69 @@ in colour. The placed database of run P4 is in `runs/place.png`.
 The design is **not signed off**. RTL, testbench, constraints and the
 flow to GDS are complete, and CI holds the flow through placement at
 every landing. Run R1 took the CI placement through the clock trees,
-global and detailed route, fill and GDS with `make finish`: no router
-marker, setup +0.6 ps, and one hold miss of 1.2 ps on an APB input at
-the fast corner. Parts of the sign-off ran on that database (S1, S2) and found
-hold misses on the scan inputs and in the shift mode, and slew misses on
-the reset synchronizers' tie net. The whole sign-off run in both modes
-has not been made yet, and every open item stands in `signoff/pending`. The RTL is unchanged since commit cf31160. RTL freeze
-is not declared yet; it follows the whole sign-off run, and the outline
-for it is derived in `doc/specification.rst` (section 11.1).
+global and detailed route, fill and GDS (`make finish`). The whole
+sign-off in both modes, func and shift, ran on R1's final database:
+run S4 ran every check and ended with **SIGNOFF FAIL** on one stale
+pending row alone (routing, which passed), and S5, the same run with
+that row removed, had not finished at this commit. Every miss stands in
+`signoff/pending` with its figure. Two checks stay open: slack (hold
+at the scan inputs, -13.1 ps at SS in both modes) and electrical (slew
+on the reset synchronizers' tie net and in the lanes, and 15 ports with
+no buffer). Every other check passes, drc, lvs, routing, power and ir
+among them. The repair stages on the routed wires (R2) are written and
+ran their repairs, but their detailed route stopped at DRT-1231, so the
+final database is still R1's.
+
+**RTL freeze** is declared on the RTL of commit cf31160 (`rtl/` is
+unchanged since). From here an RTL change needs a reason from a report,
+a review or a failing test. The die outline for the frozen RTL,
+269.244 x 179.496 um at 51.98%, is derived from R1's routed area in
+`doc/specification.rst` (section 11.1) and is built in the next full
+pass; R1 still uses the first outline.
 
 The targets are listed below against the measured figures, with the run
 that gave each. Runs are recorded in `runs/`, and `runs/runs.rst` gives
-each run's commit.
+each run's commit. The whole sign-off runs S3 to S5 read the final
+database of R1 (RTL cf31160); S4 and S5 ran on commits 36a1035 and
+d40e8c1, which add the shift mode's hold false path into the macros
+(`runs/s3-s5-whole-signoff.rst`). `runs/signoff.csv` holds S4's
+figures.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | core clock, setup at SS with OCV (placed) | WNS >= -59 ps before routing | -1.0 ps, TNS -2.1 ps | C4, R1 | met at placement |
 | core clock after the clock tree (placement parasitics) | slack >= 0 | setup +10.5 ps (SS), hold +14.8 ps (FF) | R1 | met before routing |
 | core clock at global route, after repair | slack >= 0 | setup +3.6 ps (SS), hold +10.1 ps (FF), 0 overflow | R1 | met before detailed route |
-| core clock, setup and hold, routed | slack >= 0 | setup +24.0 ps (SS, sign-off); hold -13.1 ps (SS) and -2.6 ps (FF) on scan_in to SI, -174.2 ps in shift (SS), -1.2 ps (FF, route stage) | S1, R1 | hold misses open |
-| slew, capacitance, fanout, routed | Liberty and SDC limits | 44 slew misses at SS, worst 774 ps (reset synchronizer tie net) | S1 | open |
+| setup, routed (sign-off) | slack >= 0 | func +0.6 ps (SS, a max-delay crossing into u_ext_ram1), +260.6 ps (TT), +360.6 ps (FF); shift +4,744 ps (SS) | S4 | met |
+| hold, routed, func (sign-off) | slack >= 0 | -13.1 ps (SS), -2.8 ps (TT), -2.6 ps (FF), scan_in to the first SI pin, one endpoint a corner | S4 | open |
+| hold, routed, shift (sign-off) | slack >= 0 | -13.1 ps (SS), -2.8 ps (TT), -2.6 ps (FF) on the same scan_in paths; S3's -174.2 ps into the macros is now a written hold false path | S3, S4 | open |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | slew over 320 ps on 43 pins at SS (tie net 774 ps, lanes up to 385 ps); 15 ports unbuffered | S4 | open |
 | detailed route | no router marker | 0 markers after 6 iterations | R1 | met |
-| iteration cycles, 32QAM block | <= 25,000 | 22,768 | B3 | met |
-| bench on RTL (12 runs) | all pass | 12 of 12 | B3 | met |
-| gate-level simulation, tree netlist | all runs pass | 24 of 24 | T1 | met before routing |
-| equivalence and RTL match, tree netlist | pass | equiv pass, rtl pass | T1, T3 | met before routing |
-| structure and crossings, tree netlist | pass | both pass | T4 | met before routing |
-| mutants, all modules | >= 26 of 30 | 28 of 30 | C2 | met |
-| mutants, control logic | >= 14 of 20 | 14 of 20 | C2 | met |
-| coverage, lines and branches | >= 90% | 98.6%, 96.6% | V1 | met |
-| synthesized cells | <= 144,000 | 120,975 (size check passes) | P4, T2 | met |
+| routing rules (sign-off) | no marker | 0 (S3's markers at 17 um tiles did not show again at 21.3 um) | S4 | met |
+| DRC (sign-off deck, 111 of 551 windows) | no marker outside the stock rules | 0 (202,129 in stock rules, not judged) | S3, S4 | met |
+| LVS, placement, macros, grid (antenna: no rules in the kit) | pass | all pass | S4 | met |
+| clocks: tree, slew, port registers near the mean | pass | skew 81 ps, port skew 37 ps, clock slew 34.6 ps | S4 | met |
+| corners and parasitics | pass | pass | S4 | met |
+| power at the workload's steady state | computed | 44.6 mW, of which macros 23.2 mW (estimate: stated macro figures) | S4 | met |
+| static IR drop at peak workload | <= 2.4% per rail | 1.81% VDD, 1.55% VSS (estimate: macro power) | S4 | met |
+| iteration cycles, 32QAM block | <= 25,000 | 22,768 | B3, S4 | met |
+| bench on RTL (12 runs) | all pass | 12 of 12 (16 of 16 items) | S4 | met |
+| gate-level simulation, final netlist | all runs pass | 24 of 24 | S4 | met |
+| equivalence and RTL match, final netlist | pass | equiv pass, rtl pass | S4 | met |
+| structure and crossings, final netlist | pass | both pass | S4 | met |
+| constraints (sdc, constrained, exceptions) | pass | 21/21, 19/19, 3/3 | S4 | met |
+| mutants, all modules | >= 26 of 30 | 28 of 30 | C2, S4 | met |
+| mutants, control logic | >= 14 of 20 | 14 of 20 | C2, S4 | met |
+| coverage, lines and branches | >= 90% | 98.6%, 96.6% | V1, S4 | met |
+| synthesized cells | <= 144,000 | 120,963 (size check passes) | S4 | met |
 | placed cells (plan estimate) | about 48,000 | 120,602 after global route | R1 | estimate missed, see below |
-| SLVT share | <= 28% | 22.2% (global route) | R1 | met before routing |
-| utilization, routed | 52% | 47.8% (global route, first outline) | R1 | outline for 52% derived, not yet built |
-| M7 bands | >= 1/3 of M7 tracks | 35.1% | F1 | met |
-| static IR drop at peak workload | <= 2.4% per rail | 1.37% VDD, 1.15% VSS (estimate at 93 mW) | I1 | met by estimate, sign-off not run |
+| SLVT share | <= 28% | 22.2% | R1, F2 | met |
+| utilization, routed | 52% | 47.8% (first outline) | R1, F2 | open: outline for 52% derived, not yet built |
+| M7 bands | >= 1/3 of M7 tracks, clear of signal | 35.1%, clear on the routed layout | F1, F2 | met |
 | scan chains | 32, <= 500 flops, within 1 | 32 of 410 to 411, all flushed | D3 | met on the final netlist |
 | memory BIST on the netlist | all 12 macros pass | BIST_FAIL = 0 | D3 | met on the final netlist |
-| four-state reset (Icarus) | no control output X | none X | D1 | met |
-| constraints, early sign-off on the placed database | pass | sdc 21/21, constrained 19/19, exceptions 3/3 | E4, C4 | met |
-| LVS, antenna, placement, routed | pass | all pass | S1, S2 | met |
-| DRC, power, IR, clocks on the routed database | pass | not finished or not run | - | open |
-| own checks on the routed database | pass | M7 bands clear, 32 chains, scan shift, four-state, netlist BIST pass; utilization 47.8% on the first outline | F2, D3 | met but utilization |
+| four-state reset (Icarus) | no control output X | none X | D1, D3 | met |
+| own checks seen failing on bad inputs | each check | floorplan (with a routed wire in a band) and DFT checks fail | F3, D2 | met |
 
 The plan estimated about 48,000 placed cells. The first synthesis gave
 120,975 at 16 lanes: the ISI unit, the equalizer recursion with its
@@ -102,10 +123,11 @@ beside the flow from synthesis to global placement, then
 | `make model-test` | the model's own checks (pytest) |
 | `make place` | synthesis, floorplan, grid, scan and placement (stamped stages) |
 | `make ir-estimate` | static IR estimate with the bump feed points |
-| `make check-floorplan-test` | shows the floorplan check failing on a broken database |
+| `make check-floorplan-test` | shows the floorplan check failing on a broken database, a routed wire in an M7 band among its faults |
 | `make cts grt route finish` | clock trees, global and detailed route, fill and GDS (stamped stages) |
+| `make eco-shift eco` | repair on the routed wires, shift hold then the functional mode, and the route of the changed nets; not yet ahead of `finish` (run R2) |
 | `make check-final` | floorplan, band and chain checks on the routed database |
-| `make signoff` | the whole sign-off on the final database and the own checks on it |
+| `make signoff` | the whole sign-off on the final database and the own checks on it (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 
 Build results go to `build/`, which is not committed.
 
@@ -125,10 +147,33 @@ Build results go to `build/`, which is not committed.
 
 ## Open items
 
-- A whole sign-off run in both modes on the R1 database, the hold ECO
-  on `pwdata[15]`, then RTL freeze with the derived outline.
-- Detailed route of the full design needs about 45 GB of memory (R0 was
-  killed at 36.5 GB beside other runs, R1 peaked at 45.9 GB alone).
+- Hold at the scan inputs in func (-13.1 ps at SS). The sign-off sets
+  the port budgets against a reference register chosen with one corner
+  loaded, 34 ps earlier at SS than the one that the flow's two-corner
+  sessions choose, so the flow read +21.3 ps on the same path. The
+  repair stage covers it with `ECO_SCAN_EARLY`; it has not routed yet.
+- Slew on the reset synchronizers' tie net (774 ps) and in the lanes
+  (up to 385 ps), and 15 ports with no buffer. Since commit c9534b2 the
+  place stage buffers every switching port and gives each tie load its
+  own tie cell (seen at placement in C5); R1's layout predates it. The
+  lanes' slew is left to the repair stage and the next pass.
+- The repair stages (R2): detailed route stopped at DRT-1231; the
+  stage now retries with the pin's nets unrouted. Its router needs
+  about 44 GB, as a full route does, and cannot run beside a sign-off
+  run on this machine.
+- The tree stage's shift session held `test_mode` at 1, which left
+  gated registers untimed in the flow's shift repair. Since commit
+  c9534b2 it leaves `test_mode` free; this changes the tree stage and
+  every later one, so it takes effect in the next full pass.
+- The flow at commit c9534b2 is that of the next pass: `make` rebuilds
+  from placement on. R1's databases and the sign-off runs S3 to S5 come
+  from the flow before it (`runs/runs.rst` gives each run's commit).
+- The derived outline (52%) is not built yet; utilization is 47.8%.
+- `make signoff` has not run end to end. Its parts ran on R1's final
+  database: the whole sign-off (S4, the same command with the database
+  kept in a copy) and the own checks (F2, D3). A rebuild from a clean
+  checkout takes longer than a session (detailed route alone 3 h 8 min
+  and about 46 GB).
 - Mutants pass at the bar (14 of 20 in control logic). Of the six
   control survivors, five change no port under any reachable reset
   order, and one (the configuration snapshot condition in `teq_apb`)
