@@ -107,7 +107,7 @@ S4     R1 final     whole run, both modes, with the shift         FAIL on one st
                     macros' hold false path                       open: slack (hold -13.1 ps at SS on scan_in in
                                                                   both modes), electrical; 26 passed; power
                                                                   44.6 mW, IR 1.81% and 1.55%
-S5     R1 final     whole run, both modes, routing row removed    not finished at this commit
+S5     R1 final     whole run, both modes, routing row removed    OPEN: 27 passed; open: slack, electrical
 =====  ===========  ============================================  ===================================================
 
 \* with LANES = 15.

@@ -206,7 +206,10 @@ cell area 15,953 um2, utilization 47.8%, clock skew 81 ps, port skew
 S5
 ==
 
-S5 ran on the content of commit d40e8c1. It had not finished at this
-commit: every check up to sdc had given S4's result, and the routing
-check's second tile size, the VSS drop, macros and record were still to
-run. The figures in ``runs/signoff.csv`` are S4's.
+S5 ran on the content of commit d40e8c1 and took 122 minutes. Every
+check gave the result that it gave in S4 (routing passes, now with no
+pending row), and its last line is::
+
+    SIGNOFF OPEN cortes_teq (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+The figures in ``runs/signoff.csv`` are S5's; they equal S4's.

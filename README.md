@@ -23,9 +23,7 @@ flow to GDS are complete, and CI holds the flow through placement at
 every landing. Run R1 took the CI placement through the clock trees,
 global and detailed route, fill and GDS (`make finish`). The whole
 sign-off in both modes, func and shift, ran on R1's final database:
-run S4 ran every check and ended with **SIGNOFF FAIL** on one stale
-pending row alone (routing, which passed), and S5, the same run with
-that row removed, had not finished at this commit. Every miss stands in
+run S5 ends with **SIGNOFF OPEN**, and every miss stands in
 `signoff/pending` with its figure. Two checks stay open: slack (hold
 at the scan inputs, -13.1 ps at SS in both modes) and electrical (slew
 on the reset synchronizers' tie net and in the lanes, and 15 ports with
@@ -46,7 +44,7 @@ that gave each. Runs are recorded in `runs/`, and `runs/runs.rst` gives
 each run's commit. The whole sign-off runs S3 to S5 read the final
 database of R1 (RTL cf31160); S4 and S5 ran on commits 36a1035 and
 d40e8c1, which add the shift mode's hold false path into the macros
-(`runs/s3-s5-whole-signoff.rst`). `runs/signoff.csv` holds S4's
+(`runs/s3-s5-whole-signoff.rst`). `runs/signoff.csv` holds S5's
 figures.
 
 | target | limit | measured | run | state |
@@ -170,7 +168,7 @@ Build results go to `build/`, which is not committed.
   from the flow before it (`runs/runs.rst` gives each run's commit).
 - The derived outline (52%) is not built yet; utilization is 47.8%.
 - `make signoff` has not run end to end. Its parts ran on R1's final
-  database: the whole sign-off (S4, the same command with the database
+  database: the whole sign-off (S5, the same command with the database
   kept in a copy) and the own checks (F2, D3). A rebuild from a clean
   checkout takes longer than a session (detailed route alone 3 h 8 min
   and about 46 GB).
