@@ -52,8 +52,10 @@ early: place
 # The whole sign-off on the final database, then the project's own
 # checks on the same database. Every step runs, so that one miss does
 # not hide the next, and the target fails if any did.
-signoff: finish
+signoff: finish bumps
 	@failed=""; \
+	cmp $(FLOW_DIR)/power_sources.toml signoff/cortes_teq.power.toml || \
+	  { echo "signoff/cortes_teq.power.toml differs from the grid's bumps: copy $(FLOW_DIR)/power_sources.toml"; failed="$$failed power-sources"; }; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \
 	$(MAKE) --no-print-directory dft DFT_ODB=$(FLOW_DIR)/8_final.odb DFT_DEPS= || failed="$$failed dft"; \

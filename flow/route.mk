@@ -41,8 +41,8 @@ route: grt
 # (eco-shift), then the functional mode and the route of every changed
 # net (eco). ECO_HOLD_MARGIN is the functional hold margin and
 # ECO_SCAN_EARLY how much earlier the scan inputs may come in it (ps).
-# The stages are not yet ahead of finish: the first detailed route of
-# eco stopped at DRT-1231 (runs/r2-repair-on-routed-wires.rst).
+# finish reads the repaired database (7_eco.odb). When neither stage
+# changes a cell, eco routes nothing and passes the routed wires on.
 ECO_HOLD_MARGIN ?= 15
 ECO_SHIFT_HOLD_MARGIN ?= 10
 ECO_SCAN_EARLY  ?= 40
@@ -58,8 +58,8 @@ eco: eco-shift
 	  $(call route_openroad,$(ROUTE_CORES)) flow/scripts/eco.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_summary.txt
 
-finish: route
-	$(call stage,finish,$(STAMPS)/route flow/scripts/finish.tcl flow/scripts/layout_image.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES),$(FLOW_DIR)/8_final.gds,\
+finish: eco
+	$(call stage,finish,$(STAMPS)/eco flow/scripts/finish.tcl flow/scripts/layout_image.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES),$(FLOW_DIR)/8_final.gds,\
 	  $(call route_openroad,$(ROUTE_CORES)) flow/scripts/finish.tcl && \
 	  QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) IMAGE_STAGE=8_final openroad -no_init -no_splash -gui -exit flow/scripts/layout_image.tcl)
 	@cat $(FLOW_DIR)/reports/8_final_summary.txt

@@ -119,8 +119,10 @@ proc unrouted_pins {log} {
   }
   return [lsort -unique $pins]
 }
+# With no net to route again, the routed wires stand as they are.
+file delete -force $reports/7_eco_drc.rpt
 set seen {}
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {[llength $touched] > 0} {incr attempt} {
   if {![catch {detailed_route \
                  -output_drc $reports/7_eco_drc.rpt \
                  -droute_end_iter 64 \
