@@ -5,7 +5,7 @@
 
 LANES      ?= 16
 NUM_CORES  ?= 8
-DIE_WIDTH  ?= 280.8
+DIE_WIDTH  ?= 269.244
 RTL_DIR    ?= rtl
 SDC        ?= constraints/cortes_teq_func.sdc
 FLOW_HOME  ?= /opt/orfs/flow

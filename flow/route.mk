@@ -15,20 +15,24 @@ PYTHON_EXE  ?= python3
 CTS_CORES   ?= 6
 ROUTE_CORES ?= 8
 
+# How much earlier than its budget a scan input may come when the tree
+# and global-route stages and eco repair its hold (ps); see cts.tcl.
+SCAN_EARLY  ?= 40
+
 # $(1) is the thread count.
-route_openroad = SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACROS_SDC_FILE=$(SHIFT_MACROS_SDC) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
+route_openroad = SCAN_EARLY=$(SCAN_EARLY) SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACROS_SDC_FILE=$(SHIFT_MACROS_SDC) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
   FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(1) \
   openroad -no_init -no_splash -threads $(1) -exit
 
 .PHONY: cts grt route eco-shift eco finish check-final
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(CTS_CORES),$(FLOW_DIR)/6_cts.odb,\
+	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(CTS_CORES) $(SCAN_EARLY),$(FLOW_DIR)/6_cts.odb,\
 	  $(call route_openroad,$(CTS_CORES)) flow/scripts/cts.tcl && $(call route_openroad,$(CTS_CORES)) flow/scripts/cts_shift.tcl)
 	@cat $(FLOW_DIR)/reports/6_cts_summary.txt $(FLOW_DIR)/reports/6_cts_shift_summary.txt
 
 grt: cts
-	$(call stage,grt,$(STAMPS)/cts flow/scripts/grt.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(CTS_CORES),$(FLOW_DIR)/7_grt.odb,\
+	$(call stage,grt,$(STAMPS)/cts flow/scripts/grt.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(CTS_CORES) $(SCAN_EARLY),$(FLOW_DIR)/7_grt.odb,\
 	  $(call route_openroad,$(CTS_CORES)) flow/scripts/grt.tcl)
 	@cat $(FLOW_DIR)/reports/7_grt_repair_summary.txt
 
@@ -45,7 +49,7 @@ route: grt
 # changes a cell, eco routes nothing and passes the routed wires on.
 ECO_HOLD_MARGIN ?= 15
 ECO_SHIFT_HOLD_MARGIN ?= 10
-ECO_SCAN_EARLY  ?= 40
+ECO_SCAN_EARLY  ?= $(SCAN_EARLY)
 
 eco-shift: route
 	$(call stage,eco-shift,$(STAMPS)/route flow/scripts/eco_shift.tcl flow/scripts/eco_common.tcl $(LIBRARY_TCL) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(ROUTE_CORES) $(ECO_SHIFT_HOLD_MARGIN),$(FLOW_DIR)/7_eco_shift.odb,\

@@ -287,6 +287,15 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # Every fakeram input needs about 50 ps of hold, which these meet in
 # fewer cells than BUFx2 chains.
 set hold_margin 15
+
+# Scan inputs: the sign-off chooses the port budgets' reference register
+# with one corner loaded, and the flow's two-corner session another, so
+# the flow read hold at the chains' first SI pins 34 ps better than the
+# sign-off did (runs R1 and S4). Their hold is repaired here against an
+# input SCAN_EARLY ps earlier. This only adds to the flow's margin; the
+# sign-off's SDC is unchanged.
+set_input_delay {*}[at_mean_arrival clk] -min -add_delay -$::env(SCAN_EARLY) [get_ports {scan_in[*]}]
+
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 set fast_cells  [get_lib_cells {*/*_ASAP7_75t_SL */*_ASAP7_75t_L}]
 unset_dont_use $delay_cells

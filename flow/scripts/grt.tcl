@@ -45,6 +45,8 @@ repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set_dont_use [get_lib_cells {*/*_ASAP7_75t_SL */*_ASAP7_75t_L}]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+# The scan inputs keep the earlier arrival of cts.tcl.
+set_input_delay {*}[at_mean_arrival clk] -min -add_delay -$::env(SCAN_EARLY) [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

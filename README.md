@@ -36,8 +36,11 @@ final database is still R1's.
 unchanged since). From here an RTL change needs a reason from a report,
 a review or a failing test. The die outline for the frozen RTL,
 269.244 x 179.496 um at 51.98%, is derived from R1's routed area in
-`doc/specification.rst` (section 11.1) and is built in the next full
-pass; R1 still uses the first outline.
+`doc/specification.rst` (section 11.1). The committed flow builds it
+(`DIE_WIDTH` 269.244 in `flow/flow.mk`, with its bump feed points in
+`signoff/cortes_teq.power.toml`); R1 and its repair on the routed wires
+use the first outline, 280.8 um wide (`make DIE_WIDTH=280.8`), and its
+feed points from commit 419cbca.
 
 The targets are listed below against the measured figures, with the run
 that gave each. Runs are recorded in `runs/`, and `runs/runs.rst` gives
