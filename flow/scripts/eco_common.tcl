@@ -79,17 +79,24 @@ proc lock_placed {block} {
 }
 
 # Only the new and resized cells move in legalization; then every cell
-# but the macros is placed again.
+# but the macros is placed again. A new cell keeps one site clear on
+# each side: abutting a routed cell, it changes that cell's pin access,
+# and the router then stopped at DRT-1231 on an old pin (runs R2, R3).
 proc legalize_changed {block} {
+  set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $::inst_before $name] || [lindex [dict get $::inst_before $name] 0] ne [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
       }
+      lappend moved $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
+  }
+  foreach inst $moved {
+    dpl::set_padding_inst $inst 1 1
   }
   detailed_placement
   foreach inst [$block getInsts] {
