@@ -10,9 +10,11 @@ SUMMARY_TCL  = flow/scripts/summary.tcl
 PYTHON_EXE  ?= python3
 
 # Results repeat exactly only at a fixed thread count, so each stage from
-# the tree on has its own: 6 for the tree and the global route, 8 for the
-# detailed route and the finish.
+# the tree on has its own: 6 for the tree and the global route, 14 for
+# the detailed routes (route, eco), which run alone since they take
+# about 45 GB, and 8 for the shift repair and the finish.
 CTS_CORES   ?= 6
+DR_CORES    ?= 14
 ROUTE_CORES ?= 8
 
 # How much earlier than its budget a scan input may come when the tree
@@ -37,8 +39,8 @@ grt: cts
 	@cat $(FLOW_DIR)/reports/7_grt_repair_summary.txt
 
 route: grt
-	$(call stage,route,$(STAMPS)/grt flow/scripts/route.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES),$(FLOW_DIR)/7_route.odb,\
-	  $(call route_openroad,$(ROUTE_CORES)) flow/scripts/route.tcl)
+	$(call stage,route,$(STAMPS)/grt flow/scripts/route.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES),$(FLOW_DIR)/7_route.odb,\
+	  $(call route_openroad,$(DR_CORES)) flow/scripts/route.tcl)
 	@cat $(FLOW_DIR)/reports/7_route_summary.txt
 
 # Repair on the routed wires, in two stamped stages: hold in scan shift
@@ -57,9 +59,9 @@ eco-shift: route
 	@head -2 $(FLOW_DIR)/reports/7_eco_shift_hold_after.txt
 
 eco: eco-shift
-	$(call stage,eco,$(STAMPS)/eco-shift flow/scripts/eco.tcl flow/scripts/eco_common.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES) $(ECO_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(FLOW_DIR)/7_eco.odb,\
+	$(call stage,eco,$(STAMPS)/eco-shift flow/scripts/eco.tcl flow/scripts/eco_common.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(ECO_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(FLOW_DIR)/7_eco.odb,\
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_EARLY=$(ECO_SCAN_EARLY) ECO_LOG=$(FLOW_DIR)/logs/eco.log \
-	  $(call route_openroad,$(ROUTE_CORES)) flow/scripts/eco.tcl)
+	  $(call route_openroad,$(DR_CORES)) flow/scripts/eco.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_summary.txt
 
 finish: eco
