@@ -35,7 +35,11 @@ core as built                                   51,534
 The first synthesis gave 120,975 cells, 2.5 times the 48,000 of the
 first plan, so the 223 x 149 um core sized from the planned cell count
 would have stood at 72% after placement. The outline is fixed at RTL
-freeze from the first routed run's cell area.
+freeze from the first routed run's cell area: 269.244 x 179.496 um
+(``doc/specification.rst`` section 11.1), which the committed flow
+builds (run R4: 50.1% after placement, 52.1% after global route). The
+figures in the rest of this document are those of the first outline,
+on which run R1 was routed.
 
 2 Macros
 ========

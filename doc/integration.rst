@@ -73,6 +73,12 @@ band     x range (um)
 
 The bands hold 1,541 of the die's 4,387 M7 tracks (35.1%).
 
+The derived outline of 269.244 x 179.496 um (``doc/specification.rst``
+section 11.1), which the committed flow builds (run R4, not yet
+routed), moves the bands to 0.000-20.608, 105.088-144.192,
+214.592-236.928 and 256.896-269.244 um, 1,475 of 4,206 tracks (35.1%,
+floorplan check F4).
+
 5 Power
 =======
 

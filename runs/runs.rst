@@ -34,13 +34,21 @@ R1     cf31160      clock tree      +10.5     0        +14.8     -          -   
 R1     cf31160      global route    +3.6      0        +10.1     0          -         120,602  16,128       r1-first-routed-run.rst
 R1     cf31160      detailed route  +0.6      0        -1.2      0          0         120,602  16,128       r1-first-routed-run.rst
 R2     cf31160      repair (eco)    +5.0      0        +15.3     -          -         -        -            r2-repair-on-routed-wires.rst
+R3     cf31160      repair (eco)    +5.0      0        +15.0     -          3,871 †   -        -            r3-r4-repair-and-derived-outline.rst
+R4     cf31160      placement       -3.1      -14.1    -2.5      -          -         115,012  15,206       r3-r4-repair-and-derived-outline.rst
+R4     cf31160      clock tree      +15.6     0        +10.0     -          -         120,913  16,108       r3-r4-repair-and-derived-outline.rst
+R4     cf31160      global route    +2.4      0        +10.0     0          -         121,287  16,147       r3-r4-repair-and-derived-outline.rst
 =====  ===========  ==============  ========  =======  ========  =========  ========  =======  ===========  ======================
 
 \* with LANES = 15. R0 was killed out of memory in the first iteration
 of detailed route. R1's routed figures come from the route stage's own
 extraction. R2's figures are the flow's after its repairs on R1's
 extracted wires, before the route of the changed nets, which stopped
-at DRT-1231 (2,429 new or resized cells).
+at DRT-1231 (2,429 new or resized cells). R3 is R2 with a 10 ps shift
+margin: 715 new or resized cells and 1,093 nets; its detailed route
+passed DRT-1231 on a second attempt and was stopped in iteration 1
+(† markers after iteration 0). R4 is the derived outline (269.244 x
+179.496 um), built in a fresh clone of commit fa4c031.
 
 2 Sign-off runs
 ===============
@@ -108,6 +116,8 @@ S4     R1 final     whole run, both modes, with the shift         FAIL on one st
                                                                   both modes), electrical; 26 passed; power
                                                                   44.6 mW, IR 1.81% and 1.55%
 S5     R1 final     whole run, both modes, routing row removed    OPEN: 27 passed; open: slack, electrical
+E5     R4 placed    early, derived outline                        PARTIAL: placement (taps), exceptions 3/3,
+                                                                  constrained 19/19, sdc 21/21
 =====  ===========  ============================================  ===================================================
 
 \* with LANES = 15.
@@ -150,5 +160,11 @@ F3     P4             ``make                      orientation, m7-bands, pins an
                       check-floorplan-test``      fail on the broken database; m7-clear names
                                                   the M6-to-M7 wire planted in a band, so the
                                                   routed-wire path is seen to fail
+F4     R4 placement   floorplan check             10 of 10 items pass (utilization 50.1%
+                                                  before routing, SLVT 23.1%, 1,475 of 4,206
+                                                  M7 tracks in the bands, 35.1%)
+F5     R4 grid        ``make signoff``'s feed-    fails on the first outline's committed
+                      point comparison            points against the R4 grid's, passes on
+                                                  the regenerated file
 =====  =============  ==========================  ===========================================
 

@@ -14,7 +14,8 @@ block is one flat level, `cortes_teq`, with 16 branch-metric lanes and
 
 The picture is the routed and filled database of run R1: the macro
 columns with the reserved M7 bands over them in dark red, and the units
-in colour. The placed database of run P4 is in `runs/place.png`.
+in colour. The placed database of run R4, on the derived outline, is in
+`runs/place.png`.
 
 ## Status
 
@@ -28,9 +29,16 @@ run S5 ends with **SIGNOFF OPEN**, and every miss stands in
 at the scan inputs, -13.1 ps at SS in both modes) and electrical (slew
 on the reset synchronizers' tie net and in the lanes, and 15 ports with
 no buffer). Every other check passes, drc, lvs, routing, power and ir
-among them. The repair stages on the routed wires (R2) are written and
-ran their repairs, but their detailed route stopped at DRT-1231, so the
-final database is still R1's.
+among them. The repair stages on the routed wires ran their repairs
+twice on R1 (R2, R3), but neither detailed route reached its end (R3
+passed the DRT-1231 stop and was halted in its second iteration, for
+lack of time and memory), so the final database is still R1's.
+
+The next full pass, R4, builds the derived outline from a fresh clone
+of the committed flow (`make grt`, then `make route`, towards
+`make signoff`). It met timing at global route with no overflow, at
+52.1% utilization (`runs/r3-r4-repair-and-derived-outline.rst`); its
+detailed route, repair, finish and whole sign-off are not done yet.
 
 **RTL freeze** is declared on the RTL of commit cf31160 (`rtl/` is
 unchanged since). From here an RTL change needs a reason from a report,
@@ -79,7 +87,8 @@ figures.
 | synthesized cells | <= 144,000 | 120,963 (size check passes) | S4 | met |
 | placed cells (plan estimate) | about 48,000 | 120,602 after global route | R1 | estimate missed, see below |
 | SLVT share | <= 28% | 22.2% | R1, F2 | met |
-| utilization, routed | 52% | 47.8% (first outline) | R1, F2 | open: outline for 52% derived, not yet built |
+| utilization, routed | 52% | 47.8% (first outline); 52.1% on the derived outline after global route | R1, F2; R4 | open: the derived outline is not routed yet |
+| derived outline at global route | 0 overflow, slack >= 0 | 0 overflow, setup +2.4 ps (SS), hold +10.0 ps (FF) | R4 | met before detailed route |
 | M7 bands | >= 1/3 of M7 tracks, clear of signal | 35.1%, clear on the routed layout | F1, F2 | met |
 | scan chains | 32, <= 500 flops, within 1 | 32 of 410 to 411, all flushed | D3 | met on the final netlist |
 | memory BIST on the netlist | all 12 macros pass | BIST_FAIL = 0 | D3 | met on the final netlist |
@@ -126,9 +135,9 @@ beside the flow from synthesis to global placement, then
 | `make ir-estimate` | static IR estimate with the bump feed points |
 | `make check-floorplan-test` | shows the floorplan check failing on a broken database, a routed wire in an M7 band among its faults |
 | `make cts grt route finish` | clock trees, global and detailed route, fill and GDS (stamped stages) |
-| `make eco-shift eco` | repair on the routed wires, shift hold then the functional mode, and the route of the changed nets; not yet ahead of `finish` (run R2) |
+| `make eco-shift eco` | repair on the routed wires, shift hold then the functional mode, and the route of the changed nets; `finish` reads its database (runs R2, R3 did not reach the end of the route) |
 | `make check-final` | floorplan, band and chain checks on the routed database |
-| `make signoff` | the whole sign-off on the final database and the own checks on it (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | every stage to GDS, then the whole sign-off on the final database and the own checks on it; fails if the committed bump feed points differ from the grid's (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 
 Build results go to `build/`, which is not committed.
 
@@ -152,29 +161,36 @@ Build results go to `build/`, which is not committed.
   the port budgets against a reference register chosen with one corner
   loaded, 34 ps earlier at SS than the one that the flow's two-corner
   sessions choose, so the flow read +21.3 ps on the same path. The
-  repair stage covers it with `ECO_SCAN_EARLY`; it has not routed yet.
+  repair stage covers it with `ECO_SCAN_EARLY`, and since commit
+  fa4c031 the tree and global-route stages repair these paths against
+  an input 40 ps early (`SCAN_EARLY`), so R4 carries it from the tree
+  on.
 - Slew on the reset synchronizers' tie net (774 ps) and in the lanes
   (up to 385 ps), and 15 ports with no buffer. Since commit c9534b2 the
   place stage buffers every switching port and gives each tie load its
   own tie cell (seen at placement in C5); R1's layout predates it. The
   lanes' slew is left to the repair stage and the next pass.
-- The repair stages (R2): detailed route stopped at DRT-1231; the
-  stage now retries with the pin's nets unrouted. Its router needs
-  about 44 GB, as a full route does, and cannot run beside a sign-off
-  run on this machine.
+- The repair stages (R2, R3): R2's detailed route stopped at DRT-1231;
+  R3's retry with the pin's nets unrouted passed that point, but each
+  router iteration took 32 to 39 minutes, as a full route's first ones
+  do, and R3 was halted in iteration 1. Since commit 57f838b new cells
+  keep a site clear on each side, which is meant to keep old pins'
+  access; it has not run yet. The router needs about 45 GB and cannot
+  run beside a sign-off run on this machine.
 - The tree stage's shift session held `test_mode` at 1, which left
   gated registers untimed in the flow's shift repair. Since commit
   c9534b2 it leaves `test_mode` free; this changes the tree stage and
   every later one, so it takes effect in the next full pass.
-- The flow at commit c9534b2 is that of the next pass: `make` rebuilds
-  from placement on. R1's databases and the sign-off runs S3 to S5 come
-  from the flow before it (`runs/runs.rst` gives each run's commit).
-- The derived outline (52%) is not built yet; utilization is 47.8%.
-- `make signoff` has not run end to end. Its parts ran on R1's final
-  database: the whole sign-off (S5, the same command with the database
-  kept in a copy) and the own checks (F2, D3). A rebuild from a clean
-  checkout takes longer than a session (detailed route alone 3 h 8 min
-  and about 46 GB).
+- The committed flow is that of R4. R1's databases, on which the
+  sign-off runs S3 to S5 ran, come from the flow before commit c9534b2
+  (R1 from 57f4763; `runs/runs.rst` gives each run's commit).
+- The derived outline (52%) is built to global route (R4), not yet
+  routed; utilization of the routed R1 is 47.8%.
+- `make signoff` has not run end to end. R4 runs it from a fresh
+  clone, a stage group at a time; it has reached detailed route. Its
+  parts ran on R1's final database: the whole sign-off (S5, the same
+  command with the database kept in a copy) and the own checks (F2,
+  D3).
 - Mutants pass at the bar (14 of 20 in control logic). Of the six
   control survivors, five change no port under any reachable reset
   order, and one (the configuration snapshot condition in `teq_apb`)
