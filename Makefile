@@ -20,7 +20,7 @@ include ci.mk
 
 .PHONY: all cases model-test unit bench function early signoff picture picture-final clean
 
-all: signoff check-floorplan ir-estimate picture picture-final
+all: signoff views check-floorplan ir-estimate picture picture-final
 
 # ------------------------------------------------------------------------
 # Model and cases

@@ -14,9 +14,9 @@ cortes-teq is one hard block, ``cortes_teq``, of 280.8 x 187.2 um in
 ASAP7. It is not signed off yet (``README.md`` lists what is open). The
 figures below come from the placed database unless a run is named; the
 routed database of run R1 and its whole sign-off (S3, S4) are recorded
-in ``runs/``. The views for integration (LEF, Liberty, SPEF and the
-top-level SDC) are not built yet. The ports are given in ``doc/interface.rst``,
-and the floorplan, grid and bumps in ``doc/floorplan.rst``.
+in ``runs/``. ``make views`` writes the views for integration (section
+8). The ports are given in ``doc/interface.rst``, and the floorplan,
+grid and bumps in ``doc/floorplan.rst``.
 
 2 Clocks and resets
 ===================
@@ -107,3 +107,36 @@ chains. The memory BIST of all 12 macros is started and read over APB
 The SRAM macros have typical-corner models only, so their paths carry a
 10% derate, and every timing and power figure that rests on them is an
 estimate.
+
+8 Views
+=======
+
+``make views`` writes the hand-off views of the final database to
+``build/flow/views`` (``flow/scripts/views.tcl``):
+
+===============================  ==============================================
+file                             content
+===============================  ==============================================
+``cortes_teq.lef``               abstract: pins, and one obstruction a layer,
+                                 except M7, which is obstructed only between
+                                 the four bands (section 4)
+``cortes_teq_SS.lib``, ``_TT``,  timing models at each corner, each written in
+``_FF``                          a session with only its corner loaded, with
+                                 ideal input drivers, so that the top's drivers
+                                 are counted once
+``cortes_teq.gds``               the layout (the SRAM macros are empty cells)
+``cortes_teq.v``                 the final netlist
+``cortes_teq.spef``              the extracted parasitics
+``cortes_teq.sdc``, ``_shift``   the block's constraints in both modes; they
+                                 source the sign-off's ``sdc.tcl`` for the
+                                 mean clock arrival
+===============================  ==============================================
+
+The timing models carry the block's OCV derates and the macros' 10%
+(section 7), so their macro paths are estimates. Besides setup, hold
+and clock-to-output arcs, they hold combinational arcs from ``rst_n``
+and ``presetn`` to ``dec_valid``, ``smp_ready``, ``irq`` and
+``pready``: the timing model's path from each reset's assertion to
+those outputs. The views
+were first written from R1's final database, to try the script; the
+views of the signed-off database come with its run.

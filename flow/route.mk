@@ -26,7 +26,7 @@ route_openroad = SCAN_EARLY=$(SCAN_EARLY) SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACR
   FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(1) \
   openroad -no_init -no_splash -threads $(1) -exit
 
-.PHONY: cts grt route eco-shift eco finish check-final
+.PHONY: cts grt route eco-shift eco finish views check-final
 
 cts: place
 	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(CTS_CORES) $(SCAN_EARLY),$(FLOW_DIR)/6_cts.odb,\
@@ -71,6 +71,28 @@ finish: eco
 	@cat $(FLOW_DIR)/reports/8_final_summary.txt
 
 $(FLOW_DIR)/8_final.odb: finish
+
+# Hand-off views for chip integration in $(FLOW_DIR)/views: the abstract
+# LEF, a Liberty timing model at each corner (one session a corner), and
+# the GDS, netlist, SPEF and the constraints of both modes under the
+# block's name.
+VIEW_FILES = cortes_teq.lef cortes_teq_SS.lib cortes_teq_TT.lib cortes_teq_FF.lib \
+             cortes_teq.gds cortes_teq.v cortes_teq.spef cortes_teq.sdc \
+             cortes_teq_shift.sdc cortes_teq_shift_macros.sdc
+
+views: finish
+	$(call stage,views,$(STAMPS)/finish flow/scripts/views.tcl $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(ROUTE_CORES),$(FLOW_DIR)/views/cortes_teq.sdc,\
+	  rm -rf $(FLOW_DIR)/views && \
+	  for view in lef SS TT FF; do \
+	    VIEW=$$view $(call route_openroad,$(ROUTE_CORES)) flow/scripts/views.tcl || exit 1; \
+	  done && \
+	  cp $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/views/cortes_teq.gds && \
+	  cp $(FLOW_DIR)/8_final.v $(FLOW_DIR)/views/cortes_teq.v && \
+	  cp $(FLOW_DIR)/8_final.spef $(FLOW_DIR)/views/cortes_teq.spef && \
+	  cp $(SDC) $(FLOW_DIR)/views/cortes_teq.sdc && \
+	  cp $(SHIFT_SDC) $(FLOW_DIR)/views/cortes_teq_shift.sdc && \
+	  cp $(SHIFT_MACROS_SDC) $(FLOW_DIR)/views/cortes_teq_shift_macros.sdc)
+	@cd $(FLOW_DIR)/views && ls -l $(VIEW_FILES)
 
 # Bands, pins, macros and chains again on the routed layout
 check-final: finish

@@ -121,3 +121,25 @@ Still open
 - R4's detailed route, repair stages, finish and whole sign-off.
 - R1's final database keeps the misses of S5 (slack, electrical).
 - The padding of new cells in the repair stage has not run.
+
+W1: hand-off views, tried on R1's final database
+================================================
+
+``flow/scripts/views.tcl`` ran once for each view on R1's
+``8_final.odb`` and ``8_final.spef`` (one thread; at most 3 min 33 s
+and 2.4 GB a corner). The abstract LEF has 233 pins, and its M7
+obstruction is three pieces between the bands (21.312-108.992,
+149.504-223.296 and 247.040-267.776 um). Each Liberty model has 123
+setup and 120 hold arcs, 103 clock-to-output arcs and 4 reset arcs.
+With one corner loaded a session, the corners keep their own delays:
+
+=======  ======================================  ====================
+corner   ``prdata[0]`` clock-to-output (ps)      ``pwdata[0]`` hold
+=======  ======================================  ====================
+SS       457.6 to 767.1                          64.0 ps
+TT       333.1 to 532.8                          47.5 ps
+FF       264.8 to 407.2                          38.1 ps
+=======  ======================================  ====================
+
+The figures span the model's output-load index. The macros' paths in
+these views are estimates (typical-only macro models).

@@ -127,7 +127,7 @@ beside the flow from synthesis to global placement, then
 
 | target | what it does |
 |---|---|
-| `make` | every stage to GDS, the whole sign-off and the own checks, the IR estimate and both layout pictures |
+| `make` | every stage to GDS, the whole sign-off and the own checks, the hand-off views, the IR estimate and both layout pictures |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make unit` | decoder and equalizer unit tests against the model |
 | `make model-test` | the model's own checks (pytest) |
@@ -136,6 +136,7 @@ beside the flow from synthesis to global placement, then
 | `make check-floorplan-test` | shows the floorplan check failing on a broken database, a routed wire in an M7 band among its faults |
 | `make cts grt route finish` | clock trees, global and detailed route, fill and GDS (stamped stages) |
 | `make eco-shift eco` | repair on the routed wires, shift hold then the functional mode, and the route of the changed nets; `finish` reads its database (runs R2, R3 did not reach the end of the route) |
+| `make views` | the hand-off views of the final database: abstract LEF (M7 open in the bands), Liberty at SS, TT and FF, GDS, netlist, SPEF and both modes' SDC (`doc/integration.rst` section 8) |
 | `make check-final` | floorplan, band and chain checks on the routed database |
 | `make signoff` | every stage to GDS, then the whole sign-off on the final database and the own checks on it; fails if the committed bump feed points differ from the grid's (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 
