@@ -4,11 +4,11 @@ Runs R3 and R4: the repair on R1's wires, and the derived outline
 
 :R3: ``make eco`` on R1's routed database, flow of commit bd3c06d
      (RTL cf31160, die 280.8 um wide); stopped in detailed route
-:R4: ``make grt`` and ``make route`` in a fresh clone of commit
-     fa4c031, then 33c923e (RTL cf31160, die 269.244 um wide); the
-     detailed route was running when this record was written
-:threads: R3 8 (repairs and detailed route); R4 8 (placement), 6 (tree
-          and global route), 14 (detailed route)
+:R4: ``make grt``, ``make route`` and ``make eco-shift`` in a fresh
+     clone of commit fa4c031, then 33c923e and 4b9f639 (RTL cf31160,
+     die 269.244 um wide); routed, not yet repaired or finished
+:threads: R3 8 (repairs and detailed route); R4 8 (placement, shift
+          repair), 6 (tree and global route), 14 (detailed route)
 
 R3: repair on the routed wires of R1
 ====================================
@@ -82,7 +82,8 @@ R4: the derived outline from a clean clone
 
 R4 is ``make signoff`` of a fresh clone, run a stage group at a time so
 that its detailed route does not share the machine with other runs:
-``make grt`` from nothing, then ``make route``. Synthesis ran from the
+``make grt`` from nothing, then ``make route``, then ``make
+eco-shift``. Synthesis ran from the
 RTL (720 s). The die is 269.244 x 179.496 um
 (``doc/specification.rst`` 11.1).
 
@@ -95,7 +96,16 @@ placement (ideal clocks)    926 s      -3.1 ps    -2.5 ps   50.1%     115,012
 clock tree, func            883 s      +15.6 ps   +10.0 ps  52.0%     120,913
 clock tree, shift                      +4,768.9   +15.0 ps  52.0%     121,109
 global route and repair     1,268 s    +2.4 ps    +10.0 ps  52.1%     121,287
+detailed route              7,140 s    -11.1 ps   +2.1 ps   52.1%     121,287
+                                       (TNS
+                                       -49.4)
+shift repair (eco-shift)    299 s      -          +10.2 ps  -         +15
 ==========================  =========  =========  ========  ========  ==========
+
+Figures from the detailed route on are the route stage's own
+extraction. The shift repair's hold is the shift mode's (+22.5 ps at
+SS); it found 13 endpoints under its 10 ps margin and added 15 hold
+buffers.
 
 Global route has no overflow. The clk port registers lie -35.5 to
 +48.5 ps (SS) and -22.0 to +55.2 ps (FF) from the mean arrival, inside
@@ -115,10 +125,48 @@ Checks on R4's placement:
   (F5): the comparison failed on the first outline's file and passed on
   the regenerated one.
 
+Detailed route of R4
+--------------------
+
+The router took 1 h 47 min at 14 threads (22 h 7 min of processor
+time) and held 46.4 GB at its peak; R1's took 2 h 52 min at 8 threads.
+Pin access took 5.7 minutes against R1's 8.6.
+
+=========  ==========  ==========
+iteration  R4 markers  R1 markers
+=========  ==========  ==========
+0          40,524      41,441
+1          5,740       5,793
+2          4,144       3,840
+3          86          116
+4          10          4
+5          10          0
+6          0           -
+=========  ==========  ==========
+
+The routed layout has 716.6 mm of wire and 1,313,910 vias, and the
+route stage's check has no marker. Iteration 0's markers are mostly
+end-of-line keep-out (15,648) and recheck (12,960) on M2 and M3.
+
+Setup at SS misses by 11.1 ps on 11 endpoints (TNS -49.4 ps), all in
+the equalizer: the demapper's ``demap_value`` and the ISI unit's
+``z_state`` registers. The worst path runs from
+``u_equalizer/u_rmw/fill_pointer[1]`` to
+``u_equalizer/u_eq_core/demap_value[12]``: the flop's output drives a
+BUFx10 with 95 loads, and its wire to one NAND2 input takes 183.7 ps.
+The launch clock arrives 62.3 ps after the capture clock (356.2 against
+293.9 ps). The next endpoints are the ISI unit's registers behind
+``u_equalizer/u_ctrl/job_index[0]`` and ``phase[0]``; the ISI unit's
+``z_state`` registers were also the endpoints that missed at R1's
+global route before its repair. The repair stage
+(``make eco``) repairs setup with a 5 ps margin on these extracted
+wires; it has not run on R4.
+
 Still open
 ==========
 
-- R4's detailed route, repair stages, finish and whole sign-off.
+- R4's repair stage (``make eco``), finish, whole sign-off and own
+  checks: setup misses by 11.1 ps at SS before the repair.
 - R1's final database keeps the misses of S5 (slack, electrical).
 - The padding of new cells in the repair stage has not run.
 

@@ -38,6 +38,7 @@ R3     cf31160      repair (eco)    +5.0      0        +15.0     -          3,87
 R4     cf31160      placement       -3.1      -14.1    -2.5      -          -         115,012  15,206       r3-r4-repair-and-derived-outline.rst
 R4     cf31160      clock tree      +15.6     0        +10.0     -          -         120,913  16,108       r3-r4-repair-and-derived-outline.rst
 R4     cf31160      global route    +2.4      0        +10.0     0          -         121,287  16,147       r3-r4-repair-and-derived-outline.rst
+R4     cf31160      detailed route  -11.1     -49.4    +2.1      0          0         121,287  16,147       r3-r4-repair-and-derived-outline.rst
 =====  ===========  ==============  ========  =======  ========  =========  ========  =======  ===========  ======================
 
 \* with LANES = 15. R0 was killed out of memory in the first iteration
@@ -48,7 +49,8 @@ at DRT-1231 (2,429 new or resized cells). R3 is R2 with a 10 ps shift
 margin: 715 new or resized cells and 1,093 nets; its detailed route
 passed DRT-1231 on a second attempt and was stopped in iteration 1
 († markers after iteration 0). R4 is the derived outline (269.244 x
-179.496 um), built in a fresh clone of commit fa4c031.
+179.496 um), built in a fresh clone of commit fa4c031 and later; its
+routed figures come from the route stage's own extraction.
 
 2 Sign-off runs
 ===============

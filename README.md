@@ -37,8 +37,11 @@ lack of time and memory), so the final database is still R1's.
 The next full pass, R4, builds the derived outline from a fresh clone
 of the committed flow (`make grt`, then `make route`, towards
 `make signoff`). It met timing at global route with no overflow, at
-52.1% utilization (`runs/r3-r4-repair-and-derived-outline.rst`); its
-detailed route, repair, finish and whole sign-off are not done yet.
+52.1% utilization, and its detailed route ended with no marker in
+1 h 47 min at 14 threads; setup then missed by 11.1 ps at SS on 11
+equalizer endpoints, which the repair stage takes up
+(`runs/r3-r4-repair-and-derived-outline.rst`). Its repair stage,
+finish and whole sign-off are not done yet.
 
 **RTL freeze** is declared on the RTL of commit cf31160 (`rtl/` is
 unchanged since). From here an RTL change needs a reason from a report,
@@ -89,6 +92,7 @@ figures.
 | SLVT share | <= 28% | 22.2% | R1, F2 | met |
 | utilization, routed | 52% | 47.8% (first outline); 52.1% on the derived outline after global route | R1, F2; R4 | open: the derived outline is not routed yet |
 | derived outline at global route | 0 overflow, slack >= 0 | 0 overflow, setup +2.4 ps (SS), hold +10.0 ps (FF) | R4 | met before detailed route |
+| derived outline, detailed route (route stage's extraction) | no marker, slack >= 0 | 0 markers; setup -11.1 ps (SS, TNS -49.4 ps), hold +2.1 ps (FF) | R4 | routed; setup open until the repair stage |
 | M7 bands | >= 1/3 of M7 tracks, clear of signal | 35.1%, clear on the routed layout | F1, F2 | met |
 | scan chains | 32, <= 500 flops, within 1 | 32 of 410 to 411, all flushed | D3 | met on the final netlist |
 | memory BIST on the netlist | all 12 macros pass | BIST_FAIL = 0 | D3 | met on the final netlist |
@@ -188,7 +192,8 @@ Build results go to `build/`, which is not committed.
 - The derived outline (52%) is built to global route (R4), not yet
   routed; utilization of the routed R1 is 47.8%.
 - `make signoff` has not run end to end. R4 runs it from a fresh
-  clone, a stage group at a time; it has reached detailed route. Its
+  clone, a stage group at a time; it is routed, and its shift repair
+  has run. Its
   parts ran on R1's final database: the whole sign-off (S5, the same
   command with the database kept in a copy) and the own checks (F2,
   D3).
