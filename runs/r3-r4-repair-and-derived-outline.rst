@@ -162,6 +162,34 @@ global route before its repair. The repair stage
 (``make eco``) repairs setup with a 5 ps margin on these extracted
 wires; it has not run on R4.
 
+Repair trial on R4 (no route)
+-----------------------------
+
+``flow/scripts/eco.tcl`` was run on R4's routed database up to the
+route of the changed nets, from a copy cut there, so as to count what
+``make eco`` will change. The first trial (commit 4b9f639) put 319 new
+tie cells and 103 output buffers on a database that needed neither:
+``repair_tie_fanout`` replaces every tie cell, shared or not, and
+``buffer_ports`` buffers every output, buffered or not. The stage now
+runs each only where the database still needs it (check G1 in
+``runs.rst``):
+
+==================================  ===============  ===============
+repair                              first trial      with the guards
+==================================  ===============  ===============
+tie cells                           319              0
+port buffers                        103              0
+slew and capacitance                18 buffers,      18 buffers,
+                                    3 resizes        3 resizes
+setup, margin 5 ps (11 endpoints)   -11.1 to +7.5    -11.1 to +7.5
+                                    ps, 2 resizes    ps, 2 resizes
+hold, margin 15 ps (205 endpoints)  209 buffers      209 buffers
+new or resized cells                669              247
+nets to route again                 1,022            497
+==================================  ===============  ===============
+
+The figures are the flow's, on the route stage's extraction.
+
 Still open
 ==========
 

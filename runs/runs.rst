@@ -165,6 +165,10 @@ F3     P4             ``make                      orientation, m7-bands, pins an
 F4     R4 placement   floorplan check             10 of 10 items pass (utilization 50.1%
                                                   before routing, SLVT 23.1%, 1,475 of 4,206
                                                   M7 tracks in the bands, 35.1%)
+G1     R1, R4 routed  repair stage's guards       R1: 7 tie nets with several loads, 16
+                      (``eco.tcl``)               ports with no buffer (sign-off S5: 15);
+                                                  R4: none of either, so the stage leaves
+                                                  ties and ports as placed
 F5     R4 grid        ``make signoff``'s feed-    fails on the first outline's committed
                       point comparison            points against the R4 grid's, passes on
                                                   the regenerated file

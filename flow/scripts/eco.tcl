@@ -52,16 +52,66 @@ hold_report $reports/7_eco_hold_before.txt
 # ------------------------------------------------------------------------
 
 # Tie cells: one for each load, beside it, so that no constant net
-# crosses the die.
-lock_placed $block
-unset_dont_use [get_lib_cells {*/TIEHIx1_ASAP7_75t_R */TIELOx1_ASAP7_75t_R}]
-repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
-repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+# crosses the die. The place stage gives each load its own tie cell
+# (since commit c9534b2), and repair_tie_fanout replaces every tie cell,
+# shared or not (319 new cells on R4, where none was shared), so it runs
+# only where a tie net still has several loads.
+proc shared_tie_nets {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 2} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
 
-# A buffer at each port: the place stage removed the synthesis buffers
-# and added none there (S3: 15 ports met logic directly). buffer_ports
-# skips clocks and inputs under case analysis (scan_en, test_mode).
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+# Ports whose net meets logic with no buffer: an input with a load that
+# is not a buffer, or an output whose driver is not one. Clocks and the
+# inputs under case analysis are left out, as buffer_ports leaves them.
+proc unbuffered_ports {block} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} ||
+        [$bterm getName] in {clk pclk scan_en test_mode}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set buffer [expr {[string match BUF* [$master getName]] || [string match HB* [$master getName]]}]
+      if {!$buffer && ([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal])} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+lock_placed $block
+set shared [shared_tie_nets $block]
+puts "eco: $shared tie nets with several loads"
+if {$shared > 0} {
+  unset_dont_use [get_lib_cells {*/TIEHIx1_ASAP7_75t_R */TIELOx1_ASAP7_75t_R}]
+  repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+  repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+}
+
+# A buffer at each port. Since commit c9534b2 the place stage buffers
+# every switching port; R1's place stage added none (S3: 15 ports met
+# logic directly). buffer_ports adds a buffer at every output, buffered
+# or not (103 on R4), so it runs only where a port still meets logic.
+set unbuffered [unbuffered_ports $block]
+puts "eco: [llength $unbuffered] ports with no buffer: [lrange $unbuffered 0 9]"
+if {[llength $unbuffered] > 0} {
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+}
 
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
