@@ -41,7 +41,11 @@ of the committed flow (`make grt`, then `make route`, towards
 1 h 47 min at 14 threads; setup then missed by 11.1 ps at SS on 11
 equalizer endpoints, which the repair stage takes up
 (`runs/r3-r4-repair-and-derived-outline.rst`). Its repair stage,
-finish and whole sign-off are not done yet.
+finish and whole sign-off are not done yet; a trial of the repairs on
+its extracted wires, without the route, changed 247 cells and brought
+setup to +7.5 ps. `make views` writes the hand-off views (abstract LEF,
+Liberty at three corners, GDS, netlist, SPEF, constraints); it was
+tried on R1's final database (W1).
 
 **RTL freeze** is declared on the RTL of commit cf31160 (`rtl/` is
 unchanged since). From here an RTL change needs a reason from a report,
