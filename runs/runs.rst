@@ -118,6 +118,11 @@ S4     R1 final     whole run, both modes, with the shift         FAIL on one st
                                                                   both modes), electrical; 26 passed; power
                                                                   44.6 mW, IR 1.81% and 1.55%
 S5     R1 final     whole run, both modes, routing row removed    OPEN: 27 passed; open: slack, electrical
+C6     af17982      ``.ci/run`` in a fresh clone, empty HOME,     4 passed, 0 failed in 40 minutes: function
+                    derived outline                               PASS (design, bench 16/16, coverage,
+                                                                  mutants), placement WNS -3.1 ps, early
+                                                                  PASS (sdc 21/21, constrained 19/19,
+                                                                  exceptions 3/3), floorplan 10/10
 E5     R4 placed    early, derived outline                        PARTIAL: placement (taps), exceptions 3/3,
                                                                   constrained 19/19, sdc 21/21
 =====  ===========  ============================================  ===================================================
