@@ -26,7 +26,7 @@ route_openroad = SCAN_EARLY=$(SCAN_EARLY) SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACR
   FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(1) \
   openroad -no_init -no_splash -threads $(1) -exit
 
-.PHONY: cts grt route eco-shift eco finish views check-final
+.PHONY: cts grt route eco-shift eco eco-vt finish views check-final
 
 cts: place
 	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(CTS_CORES) $(SCAN_EARLY),$(FLOW_DIR)/6_cts.odb,\
@@ -47,7 +47,7 @@ route: grt
 # (eco-shift), then the functional mode and the route of every changed
 # net (eco). ECO_HOLD_MARGIN is the functional hold margin and
 # ECO_SCAN_EARLY how much earlier the scan inputs may come in it (ps).
-# finish reads the repaired database (7_eco.odb). When neither stage
+# eco-vt reads the repaired database (7_eco.odb). When neither stage
 # changes a cell, eco routes nothing and passes the routed wires on.
 ECO_HOLD_MARGIN ?= 15
 ECO_SHIFT_HOLD_MARGIN ?= 10
@@ -64,8 +64,20 @@ eco: eco-shift
 	  $(call route_openroad,$(DR_CORES)) flow/scripts/eco.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_summary.txt
 
-finish: eco
-	$(call stage,finish,$(STAMPS)/eco flow/scripts/finish.tcl flow/scripts/layout_image.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES),$(FLOW_DIR)/8_final.gds,\
+# Threshold swaps on the repaired block (eco_vt.tcl): cells of the
+# worst setup paths under VT_SETUP_MARGIN, and drivers of pins over
+# their slew limit, become SLVT where their routed shapes are the same,
+# so that no wire changes; hold stays at or above VT_HOLD_MARGIN (ps).
+VT_SETUP_MARGIN ?= 5
+VT_HOLD_MARGIN  ?= 5
+
+eco-vt: eco
+	$(call stage,eco-vt,$(STAMPS)/eco flow/scripts/eco_vt.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN),$(FLOW_DIR)/7_eco_vt.odb,\
+	  VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) $(call route_openroad,$(ROUTE_CORES)) flow/scripts/eco_vt.tcl)
+	@cat $(FLOW_DIR)/reports/7_eco_vt_summary.txt
+
+finish: eco-vt
+	$(call stage,finish,$(STAMPS)/eco-vt flow/scripts/finish.tcl flow/scripts/layout_image.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES),$(FLOW_DIR)/8_final.gds,\
 	  $(call route_openroad,$(ROUTE_CORES)) flow/scripts/finish.tcl && \
 	  QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) IMAGE_STAGE=8_final openroad -no_init -no_splash -gui -exit flow/scripts/layout_image.tcl)
 	@cat $(FLOW_DIR)/reports/8_final_summary.txt

@@ -10,7 +10,7 @@ set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
 set objects  $flow_dir/objects
 file mkdir $reports $objects
-read_db $flow_dir/7_eco.odb
+read_db $flow_dir/7_eco_vt.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

@@ -1,0 +1,265 @@
+# ------------------------------------------------------------------------
+# eco_vt.tcl
+# Threshold swaps on the routed, repaired block, for the setup and slew
+# misses left after the repair stage
+# ------------------------------------------------------------------------
+#
+# In the kit's LEF an RVT, LVT and SLVT cell of one function and drive
+# have the same outline, the same pin shapes and the same obstructions
+# on every routing and cut layer; they differ in their implant layers
+# only. A swap between them therefore keeps every wire and every access
+# point, and needs no route. Each swap is checked against that rule
+# below before it is made.
+#
+# The stage reads the repair stage's database and its own extraction
+# (7_eco.spef), which holds for the swapped cells since no wire
+# changes. A swap stands only if it does what it was made for and hold
+# at both corners stays at or above VT_HOLD_MARGIN (or at its value
+# before the stage, where that is lower); otherwise it is undone.
+
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/summary.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set reports  $flow_dir/reports
+file mkdir $reports
+read_db $flow_dir/7_eco.odb
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/7_eco.spef
+}
+
+set setup_margin $::env(VT_SETUP_MARGIN)
+set hold_margin  $::env(VT_HOLD_MARGIN)
+set max_swaps    200
+set log [open $reports/7_eco_vt_swaps.txt w]
+puts $log "# threshold swaps of eco_vt.tcl: cell, old master, new master, reason"
+
+# ------------------------------------------------------------------------
+# Footprints
+# ------------------------------------------------------------------------
+
+# The shapes of a master that the router sees: outline, pins and the
+# obstructions on routing and cut layers, each as layer and box.
+proc routed_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+# The SLVT master of the same function and drive, or "" where there is
+# none, the cell is SLVT already, or the footprints differ.
+proc slvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} {
+    return ""
+  }
+  set faster [$::db findMaster ${base}_ASAP7_75t_SL]
+  if {$faster eq "NULL"} {
+    return ""
+  }
+  if {[routed_shapes [$inst getMaster]] ne [routed_shapes $faster]} {
+    puts "eco_vt: $name and [$faster getName] differ on a routed layer; [$inst getName] is left"
+    return ""
+  }
+  return [$faster getName]
+}
+
+proc swap {inst master} {
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+}
+
+# ------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------
+
+proc hold_wns {} {
+  return [list [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+}
+set hold_start [hold_wns]
+set hold_floor {}
+foreach value $hold_start {
+  lappend hold_floor [expr {min($value, $hold_margin)}]
+}
+proc hold_holds {} {
+  foreach value [hold_wns] floor $::hold_floor {
+    if {$value < $floor - 0.05} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Pins over their slew limit, read from the checker's own report; a
+# line of it that is not understood stops the stage.
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$|^Warning} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+      lappend pins [list $pin $slack]
+      continue
+    }
+    close $in
+    error "eco_vt: unread line in $file: $line"
+  }
+  close $in
+  return $pins
+}
+
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $reports/7_eco_vt_setup_before.txt
+set slew_before [slew_violators $reports/7_eco_vt_slew_before.txt]
+puts [format "eco_vt: before: setup %.1f ps, hold %.1f / %.1f ps, %d slew violators" \
+        [sta::worst_slack -max -corner slow] {*}$hold_start [llength $slew_before]]
+
+# ------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------
+
+# For each endpoint under the margin, worst first, the cells of its
+# worst data path are made SLVT one at a time, slowest stage first; a
+# swap that does not raise the endpoint's slack, or that takes hold
+# under its floor, is undone.
+set swaps 0
+set given_up {}
+for {set pass 0} {$pass < 50 && $swaps < $max_swaps} {incr pass} {
+  set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100 \
+              -endpoint_path_count 1 -sort_by_slack]
+  set target ""
+  foreach end $ends {
+    set pin [get_full_name [get_property $end endpoint]]
+    if {$pin ni $given_up} {
+      set target $end
+      break
+    }
+  }
+  if {$target eq ""} {
+    break
+  }
+  set end_pin   [get_property $target endpoint]
+  set end_name  [get_full_name $end_pin]
+  set start_pin [get_full_name [get_property $target startpoint]]
+  # The path's pins run from the endpoint back through the clock tree;
+  # the data path is the part before the startpoint.
+  set stages {}
+  set previous ""
+  foreach pin [[$target path] pins] {
+    set name [get_full_name $pin]
+    if {$name eq $start_pin} {
+      break
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [get_property $pin direction] eq "output"} {
+      lappend stages $inst
+    }
+  }
+  # The startpoint's own cell (clock to output) is a stage too.
+  set start_inst [$block findInst [get_full_name [get_cells -of_objects [get_property $target startpoint]]]]
+  if {$start_inst ne "NULL"} {
+    lappend stages $start_inst
+  }
+  set improved 0
+  foreach inst $stages {
+    set master [slvt_master $inst]
+    if {$master eq ""} {
+      continue
+    }
+    set old    [[$inst getMaster] getName]
+    set before [get_property $end_pin slack_max]
+    swap $inst $master
+    set after [get_property $end_pin slack_max]
+    if {$after > $before + 0.1 && [hold_holds]} {
+      incr swaps
+      set improved 1
+      puts $log [format "%s %s %s setup %s %.1f -> %.1f ps" [$inst getName] $old $master $end_name $before $after]
+      if {$after >= $setup_margin} {
+        break
+      }
+    } else {
+      swap $inst $old
+    }
+  }
+  if {!$improved} {
+    lappend given_up $end_name
+    puts $log "# $end_name: no swap on its worst path raises its slack"
+  }
+}
+
+# ------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------
+
+# The driver of each pin over its slew limit is made SLVT; the swap
+# stands if the pin meets its limit afterwards and setup and hold hold.
+foreach item [slew_violators $reports/7_eco_vt_slew_scan.txt] {
+  lassign $item pin_name slack
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    puts $log "# $pin_name: no single driver pin"
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set master [slvt_master $inst]
+  if {$master eq ""} {
+    puts $log "# $pin_name: its driver [$inst getName] has no SLVT swap"
+    continue
+  }
+  set old [[$inst getMaster] getName]
+  set setup_before [sta::worst_slack -max -corner slow]
+  swap $inst $master
+  set still 0
+  foreach left [slew_violators $reports/7_eco_vt_slew_scan.txt] {
+    if {[lindex $left 0] eq $pin_name} {
+      set still 1
+    }
+  }
+  set setup_after [sta::worst_slack -max -corner slow]
+  if {!$still && [hold_holds] && $setup_after >= min($setup_before, $setup_margin) - 0.05} {
+    incr swaps
+    puts $log [format "%s %s %s slew %s %.1f ps over" [$inst getName] $old $master $pin_name [expr {-$slack}]]
+  } else {
+    swap $inst $old
+    puts $log "# $pin_name: the SLVT driver [$inst getName] does not meet it or costs setup or hold; undone"
+  }
+}
+file delete $reports/7_eco_vt_slew_scan.txt
+close $log
+
+# ------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------
+
+write_db $flow_dir/7_eco_vt.odb
+
+set slew_after [slew_violators $reports/7_eco_vt_electrical.txt]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $reports/7_eco_vt_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/7_eco_vt_hold_paths.txt
+puts [format "eco_vt: after %d swaps: setup %.1f ps, hold %.1f / %.1f ps, %d slew violators" \
+        $swaps [sta::worst_slack -max -corner slow] {*}[hold_wns] [llength $slew_after]]
+write_summary $reports/7_eco_vt_summary.txt \
+  [list "VT swaps" $swaps "slew violators" [llength $slew_after]]
