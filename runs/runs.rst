@@ -39,11 +39,16 @@ R4     cf31160      placement       -3.1      -14.1    -2.5      -          -   
 R4     cf31160      clock tree      +15.6     0        +10.0     -          -         120,913  16,108       r3-r4-repair-and-derived-outline.rst
 R4     cf31160      global route    +2.4      0        +10.0     0          -         121,287  16,147       r3-r4-repair-and-derived-outline.rst
 R4     cf31160      detailed route  -11.1     -49.4    +2.1      0          0         121,287  16,147       r3-r4-repair-and-derived-outline.rst
+R4     cf31160      repair (eco)    -8.7      -12.7    +8.7      -          0         121,529  16,172       r4-s6-threshold-swaps-and-signoff.rst
+R4     cf31160      VT swaps        +6.0      0        +8.7      -          0         121,529  16,172       r4-s6-threshold-swaps-and-signoff.rst
+R4     cf31160      finish          +6.0      0        +8.7      -          0         121,529  16,172       r4-s6-threshold-swaps-and-signoff.rst
 =====  ===========  ==============  ========  =======  ========  =========  ========  =======  ===========  ======================
 
 \* with LANES = 15. R0 was killed out of memory in the first iteration
 of detailed route. R1's routed figures come from the route stage's own
-extraction. R2's figures are the flow's after its repairs on R1's
+extraction. R4's repair, threshold swaps (eco-vt, commit d651cb8)
+and finish were rebuilt from nothing in a clean clone, with every
+earlier stage giving its first figures again. R2's figures are the flow's after its repairs on R1's
 extracted wires, before the route of the changed nets, which stopped
 at DRT-1231 (2,429 new or resized cells). R3 is R2 with a 10 ps shift
 margin: 715 new or resized cells and 1,093 nets; its detailed route
@@ -118,6 +123,10 @@ S4     R1 final     whole run, both modes, with the shift         FAIL on one st
                                                                   both modes), electrical; 26 passed; power
                                                                   44.6 mW, IR 1.81% and 1.55%
 S5     R1 final     whole run, both modes, routing row removed    OPEN: 27 passed; open: slack, electrical
+S6     d651cb8      whole run, both modes, on R4's final          **SIGNOFF PASS**: 28 passed; not applicable:
+                    database (derived outline), no pending row    lock, frozen, antenna, levels, faults, record;
+                                                                  setup +6.0 ps, hold +8.7 ps (FF), 44.7 mW,
+                                                                  IR 1.58% / 1.32%; 60 minutes
 C6     af17982      ``.ci/run`` in a fresh clone, empty HOME,     4 passed, 0 failed in 40 minutes: function
                     derived outline                               PASS (design, bench 16/16, coverage,
                                                                   mutants), placement WNS -3.1 ps, early

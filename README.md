@@ -12,40 +12,41 @@ block is one flat level, `cortes_teq`, with 16 branch-metric lanes and
 
 ![routed layout](runs/final.png)
 
-The picture is the routed and filled database of run R1: the macro
-columns with the reserved M7 bands over them in dark red, and the units
-in colour. The placed database of run R4, on the derived outline, is in
-`runs/place.png`.
+The picture is the routed and filled database of run R4 on the derived
+outline (269.244 x 179.496 um): the macro columns with the reserved M7
+bands over them in dark red, and the units in colour. Its placement is
+in `runs/place.png`.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the
-flow to GDS are complete, and CI holds the flow through placement at
-every landing. Run R1 took the CI placement through the clock trees,
-global and detailed route, fill and GDS (`make finish`). The whole
-sign-off in both modes, func and shift, ran on R1's final database:
-run S5 ends with **SIGNOFF OPEN**, and every miss stands in
-`signoff/pending` with its figure. Two checks stay open: slack (hold
-at the scan inputs, -13.1 ps at SS in both modes) and electrical (slew
-on the reset synchronizers' tie net and in the lanes, and 15 ports with
-no buffer). Every other check passes, drc, lvs, routing, power and ir
-among them. The repair stages on the routed wires ran their repairs
-twice on R1 (R2, R3), but neither detailed route reached its end (R3
-passed the DRT-1231 stop and was halted in its second iteration, for
-lack of time and memory), so the final database is still R1's.
+Run R4 builds the derived outline from a clean clone of the committed
+flow with `make signoff` (commit d651cb8; RTL cf31160): placement,
+clock trees, global route with no overflow, detailed route with no
+marker, the repairs on the routed wires, the threshold swaps of the new
+`eco-vt` stage, fill and GDS. On the finish stage's extraction setup is
++6.0 ps at SS and hold +22.5 ps (SS) and +8.7 ps (FF), with 121,529
+placed cells at 52.1% utilization and no pin over its slew limit
+(`runs/r4-s6-threshold-swaps-and-signoff.rst`). The repair stage had
+left setup at -8.7 ps on two endpoints and one clock pin at 325.7 ps of
+slew; five SLVT swaps with unchanged routed shapes took both up without
+a route.
 
-The next full pass, R4, builds the derived outline from a fresh clone
-of the committed flow (`make grt`, then `make route`, towards
-`make signoff`). It met timing at global route with no overflow, at
-52.1% utilization, and its detailed route ended with no marker in
-1 h 47 min at 14 threads; setup then missed by 11.1 ps at SS on 11
-equalizer endpoints, which the repair stage takes up
-(`runs/r3-r4-repair-and-derived-outline.rst`). Its repair stage,
-finish and whole sign-off are not done yet; a trial of the repairs on
-its extracted wires, without the route, changed 247 cells and brought
-setup to +7.5 ps. `make views` writes the hand-off views (abstract LEF,
-Liberty at three corners, GDS, netlist, SPEF, constraints); it was
-tried on R1's final database (W1).
+S6 is the whole sign-off of R4's final database in both modes, func
+and shift, run by that same `make signoff` with no pending row. It ends
+with **SIGNOFF PASS**: 28 checks passed, and lock, frozen, antenna,
+levels, faults and record are not applicable (the clone has no lock to
+compare with). The project's own checks on the same database pass:
+`check-final` 10 of 10 (utilization 52.1%, SLVT 22.0%, pin sides,
+macro orientation, the M7 bands, 32 chains of 410 to 411 flops), and
+the scan shift and four-state reset simulations of the final netlist
+pass (32 of 32 chains flushed, 13,121 flops; no control output unknown after reset), and the BIST of all 12 macros started over APB on the final netlist ends with BIST_FAIL 000 after 2,593 cycles. `runs/signoff.csv` holds S6's figures.
+
+Open and thin: the clock slew at `u_smp_ram1`'s clock gate meets its
+limit by 0.5 ps, held by an SLVT tree buffer; the tree stage should hang
+the four top-edge macro clock gates on a buffer of their own. Hold at
+FF has 8.7 ps. The `eco-vt` stage has not been seen to refuse a swap on
+a bad input. The placed cell count stays far above the plan's estimate
+(below).
 
 **RTL freeze** is declared on the RTL of commit cf31160 (`rtl/` is
 unchanged since). From here an RTL change needs a reason from a report,
@@ -59,29 +60,29 @@ feed points from commit 419cbca.
 
 The targets are listed below against the measured figures, with the run
 that gave each. Runs are recorded in `runs/`, and `runs/runs.rst` gives
-each run's commit. The whole sign-off runs S3 to S5 read the final
-database of R1 (RTL cf31160); S4 and S5 ran on commits 36a1035 and
-d40e8c1, which add the shift mode's hold false path into the macros
-(`runs/s3-s5-whole-signoff.rst`). `runs/signoff.csv` holds S5's
-figures.
+each run's commit. Figures marked S6 (R4) come from the whole sign-off
+of R4's final database at commit d651cb8
+(`runs/r4-s6-threshold-swaps-and-signoff.rst`), and `runs/signoff.csv`
+holds them. The earlier whole runs S3 to S5 read R1's final database on
+the first outline (`runs/s3-s5-whole-signoff.rst`).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | core clock, setup at SS with OCV (placed) | WNS >= -59 ps before routing | -1.0 ps, TNS -2.1 ps | C4, R1 | met at placement |
 | core clock after the clock tree (placement parasitics) | slack >= 0 | setup +10.5 ps (SS), hold +14.8 ps (FF) | R1 | met before routing |
 | core clock at global route, after repair | slack >= 0 | setup +3.6 ps (SS), hold +10.1 ps (FF), 0 overflow | R1 | met before detailed route |
-| setup, routed (sign-off) | slack >= 0 | func +0.6 ps (SS, a max-delay crossing into u_ext_ram1), +260.6 ps (TT), +360.6 ps (FF); shift +4,744 ps (SS) | S4 | met |
-| hold, routed, func (sign-off) | slack >= 0 | -13.1 ps (SS), -2.8 ps (TT), -2.6 ps (FF), scan_in to the first SI pin, one endpoint a corner | S4 | open |
-| hold, routed, shift (sign-off) | slack >= 0 | -13.1 ps (SS), -2.8 ps (TT), -2.6 ps (FF) on the same scan_in paths; S3's -174.2 ps into the macros is now a written hold false path | S3, S4 | open |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | slew over 320 ps on 43 pins at SS (tie net 774 ps, lanes up to 385 ps); 15 ports unbuffered | S4 | open |
-| detailed route | no router marker | 0 markers after 6 iterations | R1 | met |
-| routing rules (sign-off) | no marker | 0 (S3's markers at 17 um tiles did not show again at 21.3 um) | S4 | met |
-| DRC (sign-off deck, 111 of 551 windows) | no marker outside the stock rules | 0 (202,129 in stock rules, not judged) | S3, S4 | met |
-| LVS, placement, macros, grid (antenna: no rules in the kit) | pass | all pass | S4 | met |
-| clocks: tree, slew, port registers near the mean | pass | skew 81 ps, port skew 37 ps, clock slew 34.6 ps | S4 | met |
-| corners and parasitics | pass | pass | S4 | met |
-| power at the workload's steady state | computed | 44.6 mW, of which macros 23.2 mW (estimate: stated macro figures) | S4 | met |
-| static IR drop at peak workload | <= 2.4% per rail | 1.81% VDD, 1.55% VSS (estimate: macro power) | S4 | met |
+| setup, routed (sign-off) | slack >= 0 | func +6.0 ps (SS), +288.5 ps (TT), +405.0 ps (FF); shift +4,790.5 ps (SS) | S6 (R4) | met |
+| hold, routed, func (sign-off) | slack >= 0 | +22.5 ps (SS), +19.2 ps (TT), +8.7 ps (FF) | S6 (R4) | met |
+| hold, routed, shift (sign-off) | slack >= 0 | +22.5 ps (SS), +19.2 ps (TT), +8.7 ps (FF) | S6 (R4) | met |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 0 pins over; worst slew 319.5 ps against 320 ps (one macro clock gate, 0.5 ps margin), worst load 19.4 fF against 23.04 fF; 0 unbuffered ports | S6 (R4) | met |
+| detailed route | no router marker | 0 markers (route and the repair stage's route) | R4 | met |
+| routing rules (sign-off) | no marker | 0 | S6 (R4) | met |
+| DRC (sign-off deck, 98 of 486 windows) | no marker outside the stock rules | 0 (181,975 in 17 stock rules, not judged) | S6 (R4) | met |
+| LVS, placement, macros, grid (antenna: no rules in the kit) | pass | all pass | S6 (R4) | met |
+| clocks: tree, slew, port registers near the mean | pass | clk port registers up to 52.0 ps from the mean (at most 58.8), clock slew 43.7 ps (TT) | S6 (R4) | met |
+| corners and parasitics | pass | pass | S6 (R4) | met |
+| power at the workload's steady state | computed | 44.7 mW (estimate: stated macro figures) | S6 (R4) | met |
+| static IR drop at peak workload | <= 2.4% per rail | 1.58% VDD, 1.32% VSS (estimate: macro power) | S6 (R4) | met |
 | iteration cycles, 32QAM block | <= 25,000 | 22,768 | B3, S4 | met |
 | bench on RTL (12 runs) | all pass | 12 of 12 (16 of 16 items) | S4 | met |
 | gate-level simulation, final netlist | all runs pass | 24 of 24 | S4 | met |
@@ -93,10 +94,10 @@ figures.
 | coverage, lines and branches | >= 90% | 98.6%, 96.6% | V1, S4 | met |
 | synthesized cells | <= 144,000 | 120,963 (size check passes) | S4 | met |
 | placed cells (plan estimate) | about 48,000 | 120,602 after global route | R1 | estimate missed, see below |
-| SLVT share | <= 28% | 22.2% | R1, F2 | met |
-| utilization, routed | 52% | 47.8% (first outline); 52.1% on the derived outline after global route | R1, F2; R4 | open: the derived outline is not routed yet |
+| SLVT share | <= 28% | 22.0% (26,748 of 121,529 cells) | R4 final | met |
+| utilization, routed | 52% | 52.1% on the derived outline | R4 final | met |
 | derived outline at global route | 0 overflow, slack >= 0 | 0 overflow, setup +2.4 ps (SS), hold +10.0 ps (FF) | R4 | met before detailed route |
-| derived outline, detailed route (route stage's extraction) | no marker, slack >= 0 | 0 markers; setup -11.1 ps (SS, TNS -49.4 ps), hold +2.1 ps (FF) | R4 | routed; setup open until the repair stage |
+| derived outline, final database (flow extraction) | no marker, slack >= 0 | 0 markers; setup +6.0 ps (SS) after 5 threshold swaps (-8.7 ps after the repair stage), hold +8.7 ps (FF) | R4 | met |
 | M7 bands | >= 1/3 of M7 tracks, clear of signal | 35.1%, clear on the routed layout | F1, F2 | met |
 | scan chains | 32, <= 500 flops, within 1 | 32 of 410 to 411, all flushed | D3 | met on the final netlist |
 | memory BIST on the netlist | all 12 macros pass | BIST_FAIL = 0 | D3 | met on the final netlist |
