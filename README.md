@@ -39,7 +39,7 @@ compare with). The project's own checks on the same database pass:
 `check-final` 10 of 10 (utilization 52.1%, SLVT 22.0%, pin sides,
 macro orientation, the M7 bands, 32 chains of 410 to 411 flops), and
 the scan shift and four-state reset simulations of the final netlist
-pass (32 of 32 chains flushed, 13,121 flops; no control output unknown after reset), and the BIST of all 12 macros started over APB on the final netlist ends with BIST_FAIL 000 after 2,593 cycles. `runs/signoff.csv` holds S6's figures.
+pass (32 of 32 chains flushed, 13,121 flops; no control output unknown after reset), and the BIST of all 12 macros started over APB on the final netlist ends with BIST_FAIL 000 after 2,593 cycles (and flags the one macro with a stuck bit in its injected run); `make signoff` ended with no failed step. `runs/signoff.csv` holds S6's figures.
 
 Open and thin: the clock slew at `u_smp_ram1`'s clock gate meets its
 limit by 0.5 ps, held by an SLVT tree buffer; the tree stage should hang
