@@ -95,3 +95,13 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_iteration_cycles"
 max    = 25000
+
+# ------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------
+
+# 3:2 die at 52% utilization of the frozen RTL's routed area
+# (269.244 x 179.496 um = 48,328 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 48330
