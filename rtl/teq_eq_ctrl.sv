@@ -41,7 +41,10 @@ module teq_eq_ctrl #(
   output logic              job_half,
   output logic [2:0]        job_state,
   output logic [6:0]        job_center,
-  output logic [6:0]        job_index,
+  // history slots of the job (index + 1 to + 3, modulo 8), one
+  // register for each slot so that no adder and no shared select sits
+  // between the launch register and the ISI unit's history selects
+  output logic [3:1][2:0]   job_slot,
   input  logic              job_done,
   input  logic              job_done_half,
   output logic              path_clear,
@@ -301,7 +304,8 @@ module teq_eq_ctrl #(
     end else if (job_begin) begin
       job_valid      <= 1'b1;
       job_half       <= job_pick;
-      job_index      <= jobs[job_pick];
+      for (int k = 1; k <= 3; k++)
+        job_slot[k]  <= 3'(jobs[job_pick] + 7'(k));
       job_center     <= backward ? jobs[job_pick] : jobs[job_pick] + 7'd5;
       job_state      <= '0;
       job_prefer     <= ~job_pick;

@@ -100,7 +100,7 @@ module teq_equalizer #(
   logic                  job_half;
   logic [2:0]            job_state;
   logic [6:0]            job_center;
-  logic [6:0]            job_index;
+  logic [3:1][2:0]       job_slot;
   logic                  job_done;
   logic                  job_done_half;
   logic                  path_clear;
@@ -162,7 +162,7 @@ module teq_equalizer #(
     .job_half       (job_half),
     .job_state      (job_state),
     .job_center     (job_center),
-    .job_index      (job_index),
+    .job_slot       (job_slot),
     .job_done       (job_done),
     .job_done_half  (job_done_half),
     .path_clear     (path_clear),
@@ -243,7 +243,7 @@ module teq_equalizer #(
     .job_half        (job_half),
     .job_state       (job_state),
     .job_center      (job_center),
-    .job_index       (job_index),
+    .job_slot        (job_slot),
     .job_done        (job_done),
     .job_done_half   (job_done_half),
     .job_soon        (job_soon),

@@ -15,7 +15,7 @@ module teq_isi (
   input  logic                      job_half,
   input  logic [2:0]                job_state,
   input  logic [6:0]                job_center,
-  input  logic [6:0]                job_index,
+  input  logic [3:1][2:0]           job_slot,
   output logic                      job_done,
   output logic                      job_done_half,
   output logic                      job_soon,
@@ -86,16 +86,10 @@ module teq_isi (
   logic [50:0]         i0_center;
 
   always_comb begin
-    logic [2:0] slot1;
-    logic [2:0] slot2;
-    logic [2:0] slot3;
-    slot1 = 3'(job_index + 7'd1);
-    slot2 = 3'(job_index + 7'd2);
-    slot3 = 3'(job_index + 7'd3);
     if (backward) begin
-      i0_h1 = job_stored[slot1][3*job_state +: 3];
-      i0_h2 = job_stored[slot2][3*i0_h1 +: 3];
-      i0_h3 = job_stored[slot3][3*i0_h2 +: 3];
+      i0_h1 = job_stored[job_slot[1]][3*job_state +: 3];
+      i0_h2 = job_stored[job_slot[2]][3*i0_h1 +: 3];
+      i0_h3 = job_stored[job_slot[3]][3*i0_h2 +: 3];
     end else begin
       i0_h1 = job_path[job_state][8:6];
       i0_h2 = job_path[job_state][5:3];
