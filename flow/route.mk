@@ -29,12 +29,12 @@ route_openroad = SCAN_EARLY=$(SCAN_EARLY) SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACR
 .PHONY: cts grt route eco-shift eco eco-vt finish views check-final
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(CTS_CORES) $(SCAN_EARLY),$(FLOW_DIR)/6_cts.odb,\
+	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(CTS_CORES) $(SCAN_EARLY),$(FLOW_DIR)/6_cts.odb,\
 	  $(call route_openroad,$(CTS_CORES)) flow/scripts/cts.tcl && $(call route_openroad,$(CTS_CORES)) flow/scripts/cts_shift.tcl)
 	@cat $(FLOW_DIR)/reports/6_cts_summary.txt $(FLOW_DIR)/reports/6_cts_shift_summary.txt
 
 grt: cts
-	$(call stage,grt,$(STAMPS)/cts flow/scripts/grt.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(CTS_CORES) $(SCAN_EARLY),$(FLOW_DIR)/7_grt.odb,\
+	$(call stage,grt,$(STAMPS)/cts flow/scripts/grt.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(CTS_CORES) $(SCAN_EARLY),$(FLOW_DIR)/7_grt.odb,\
 	  $(call route_openroad,$(CTS_CORES)) flow/scripts/grt.tcl)
 	@cat $(FLOW_DIR)/reports/7_grt_repair_summary.txt
 

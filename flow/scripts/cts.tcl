@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/clock_pins.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
@@ -185,8 +186,8 @@ for {set round 0} {$round < 20} {incr round} {
 # ------------------------------------------------------------------------
 
 # Each macro gate takes its clock from the free register tree net whose
-# arrival, plus the gate and a BUFx12 before the macro pin, lands
-# nearest the mean register arrival. Distance costs 0.5 ps/um.
+# arrival, plus its branch, the gate and a BUFx12 before the macro pin,
+# lands nearest the mean register arrival. Distance costs 0.5 ps/um.
 set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure clk] 2] slow]]
 set macro_delay 65.0
 set tree_nets {}
@@ -204,7 +205,20 @@ while {[llength $pending]} {
   }
 }
 
+# The gates of one tree net get a branch of their own: BUFx12 repeaters
+# from the net's driver to the gates' centre, one every 60 um. Hung on
+# the tree net directly, four top-edge gates 140 um from their driver
+# met the 320 ps clock pin slew limit by 0.5 ps (run S6). 60 um of M5
+# behind a BUFx12 keeps every branch wire well under that limit, at
+# about 18 ps a repeater.
+set branch_segment 60.0
+set branch_delay   18.0
+proc branch_repeaters {distance} {
+  return [expr {max(1, int(ceil($distance / $::branch_segment)))}]
+}
+
 set dbu [$block getDbUnitsPerMicron]
+set branches {}
 foreach {gate pin} $macro_gates {
   lassign [$gate getLocation] gate_x gate_y
   set best {}
@@ -212,14 +226,48 @@ foreach {gate pin} $macro_gates {
     lassign [$driver getLocation] x y
     set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
     set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-    set cost [expr {abs($arrival + $macro_delay - $mean) + 0.5 * $distance}]
+    set branch [expr {[branch_repeaters $distance] * $branch_delay}]
+    set cost [expr {abs($arrival + $branch + $macro_delay - $mean) + 0.5 * $distance}]
     if {$best eq {} || $cost < [lindex $best 0]} {
-      set best [list $cost $net $arrival $distance]
+      set best [list $cost $net $driver $arrival $distance]
     }
   }
-  lassign $best cost net arrival distance
+  lassign $best cost net driver arrival distance
   [$gate findITerm CLK] connect $net
+  dict lappend branches [$net getName] $gate
   puts [format "%-36s on %-34s %6.1f ps  %5.1f um" [$gate getName] [$net getName] $arrival $distance]
+}
+
+set branch_index 0
+dict for {net_name gates} $branches {
+  set driver {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set centre_x 0.0
+  set centre_y 0.0
+  set loads {}
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set centre_x [expr {$centre_x + $x / double([llength $gates])}]
+    set centre_y [expr {$centre_y + $y / double([llength $gates])}]
+    lappend loads [get_pins [$gate getName]/CLK]
+  }
+  set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+  set count [branch_repeaters $distance]
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set x [expr {($driver_x + ($centre_x - $driver_x) * $k / double($count)) / double($dbu)}]
+    set y [expr {($driver_y + ($centre_y - $driver_y) * $k / double($count)) / double($dbu)}]
+    set name macro_branch_${branch_index}_$k
+    insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] -buffer_name $name
+    set loads [get_pins $name/A]
+  }
+  puts [format "branch %d from %s: %d gates, %.1f um, %d repeaters" $branch_index [$driver getName] \
+          [llength $gates] $distance $count]
+  incr branch_index
 }
 estimate_parasitics -placement
 
@@ -310,6 +358,7 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
   > $reports/6_cts_paths.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/6_cts_hold_paths.txt
 report_port_registers $reports/6_cts_port_registers.txt $registers
+report_clock_pins $reports/6_cts_clock_pins.txt
 write_summary $reports/6_cts_summary.txt
 
 write_db $flow_dir/6_1_cts.odb

@@ -1,7 +1,6 @@
 # ------------------------------------------------------------------------
 # eco_vt.tcl
-# Threshold swaps on the routed, repaired block, for the setup and slew
-# misses left after the repair stage
+# Threshold swaps on the routed, repaired block
 # ------------------------------------------------------------------------
 #
 # In the kit's LEF an RVT, LVT and SLVT cell of one function and drive
@@ -9,7 +8,11 @@
 # on every routing and cut layer; they differ in their implant layers
 # only. A swap between them therefore keeps every wire and every access
 # point, and needs no route. Each swap is checked against that rule
-# below before it is made.
+# (eco_vt_footprint.tcl) before it is made.
+#
+# Cells of the clock network are never swapped: a faster tree cell
+# moves the arrival at every register below it. A slew miss on the
+# clock network is logged and left for the sign-off.
 #
 # The stage reads the repair stage's database and its own extraction
 # (7_eco.spef), which holds for the swapped cells since no wire
@@ -19,12 +22,12 @@
 
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/eco_vt_footprint.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
 file mkdir $reports
 read_db $flow_dir/7_eco.odb
-set db    [ord::get_db]
 set block [ord::get_db_block]
 
 source $platform_dir/setRC.tcl
@@ -41,49 +44,17 @@ set log [open $reports/7_eco_vt_swaps.txt w]
 puts $log "# threshold swaps of eco_vt.tcl: cell, old master, new master, reason"
 
 # ------------------------------------------------------------------------
-# Footprints
+# Clock network
 # ------------------------------------------------------------------------
 
-# The shapes of a master that the router sees: outline, pins and the
-# obstructions on routing and cut layers, each as layer and box.
-proc routed_shapes {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return [lsort $shapes]
-}
-
-# The SLVT master of the same function and drive, or "" where there is
-# none, the cell is SLVT already, or the footprints differ.
-proc slvt_master {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} {
-    return ""
-  }
-  set faster [$::db findMaster ${base}_ASAP7_75t_SL]
-  if {$faster eq "NULL"} {
-    return ""
-  }
-  if {[routed_shapes [$inst getMaster]] ne [routed_shapes $faster]} {
-    puts "eco_vt: $name and [$faster getName] differ on a routed layer; [$inst getName] is left"
-    return ""
-  }
-  return [$faster getName]
-}
+set clock_nets  [clock_nets]
+set clock_cells [clock_cells $clock_nets]
+puts "eco_vt: [dict size $clock_nets] clock nets, [dict size $clock_cells] clock network cells kept as they are"
 
 proc swap {inst master} {
+  if {[dict exists $::clock_cells $inst]} {
+    error "eco_vt: [$inst getName] is on the clock network"
+  }
   replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
 }
 
@@ -145,6 +116,7 @@ puts [format "eco_vt: before: setup %.1f ps, hold %.1f / %.1f ps, %d slew violat
 # under its floor, is undone.
 set swaps 0
 set given_up {}
+set clock_skipped {}
 for {set pass 0} {$pass < 50 && $swaps < $max_swaps} {incr pass} {
   set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100 \
               -endpoint_path_count 1 -sort_by_slack]
@@ -183,6 +155,13 @@ for {set pass 0} {$pass < 50 && $swaps < $max_swaps} {incr pass} {
   }
   set improved 0
   foreach inst $stages {
+    if {[dict exists $clock_cells $inst]} {
+      if {![dict exists $clock_skipped $inst]} {
+        dict set clock_skipped $inst 1
+        puts $log "# [$inst getName]: on the clock network, not swapped"
+      }
+      continue
+    }
     set master [slvt_master $inst]
     if {$master eq ""} {
       continue
@@ -214,15 +193,30 @@ for {set pass 0} {$pass < 50 && $swaps < $max_swaps} {incr pass} {
 
 # The driver of each pin over its slew limit is made SLVT; the swap
 # stands if the pin meets its limit afterwards and setup and hold hold.
+# A pin on the clock network keeps its driver.
+set clock_misses 0
 foreach item [slew_violators $reports/7_eco_vt_slew_scan.txt] {
   lassign $item pin_name slack
-  set net [get_nets -of_objects [get_pins $pin_name]]
+  set pin [get_pins $pin_name]
+  set db_net [[sta::sta_to_db_pin $pin] getNet]
+  if {[dict exists $clock_nets $db_net]} {
+    incr clock_misses
+    set miss [format "%s on clock net %s, %.1f ps over" $pin_name [$db_net getName] [expr {-$slack}]]
+    puts $log "# $miss: left for the sign-off, not swapped"
+    puts "eco_vt: $miss, left for the sign-off"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {[llength $driver] != 1} {
     puts $log "# $pin_name: no single driver pin"
     continue
   }
   set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {[dict exists $clock_cells $inst]} {
+    puts $log "# $pin_name: its driver [$inst getName] is on the clock network, not swapped"
+    continue
+  }
   set master [slvt_master $inst]
   if {$master eq ""} {
     puts $log "# $pin_name: its driver [$inst getName] has no SLVT swap"
@@ -262,4 +256,4 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $r
 puts [format "eco_vt: after %d swaps: setup %.1f ps, hold %.1f / %.1f ps, %d slew violators" \
         $swaps [sta::worst_slack -max -corner slow] {*}[hold_wns] [llength $slew_after]]
 write_summary $reports/7_eco_vt_summary.txt \
-  [list "VT swaps" $swaps "slew violators" [llength $slew_after]]
+  [list "VT swaps" $swaps "slew violators" [llength $slew_after] "clock slew misses left" $clock_misses]

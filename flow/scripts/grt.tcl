@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/clock_pins.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
@@ -53,5 +54,6 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
+report_clock_pins $reports/7_grt_clock_pins.txt
 write_summary $reports/7_grt_repair_summary.txt {overflow 0}
 write_db $flow_dir/7_grt.odb
