@@ -59,7 +59,7 @@ eco-shift: route
 	@head -2 $(FLOW_DIR)/reports/7_eco_shift_hold_after.txt
 
 eco: eco-shift
-	$(call stage,eco,$(STAMPS)/eco-shift flow/scripts/eco.tcl flow/scripts/eco_common.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(ECO_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(FLOW_DIR)/7_eco.odb,\
+	$(call stage,eco,$(STAMPS)/eco-shift flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/spef_drop_nets.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(ECO_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(FLOW_DIR)/7_eco.odb,\
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_EARLY=$(ECO_SCAN_EARLY) ECO_LOG=$(FLOW_DIR)/logs/eco.log \
 	  $(call route_openroad,$(DR_CORES)) flow/scripts/eco.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_summary.txt

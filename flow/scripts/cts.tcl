@@ -191,7 +191,7 @@ for {set round 0} {$round < 20} {incr round} {
 set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure clk] 2] slow]]
 set macro_delay 65.0
 set tree_nets {}
-set pending [list [$block findNet clk]]
+set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -199,6 +199,9 @@ while {[llength $pending]} {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
       lappend tree_nets $output $inst
       lappend pending $output
     }

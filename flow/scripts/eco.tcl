@@ -13,6 +13,8 @@ source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/summary.tcl
 source [file dirname [info script]]/eco_common.tcl
 
+set script_dir [file dirname [info script]]
+
 set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
 file mkdir $reports
@@ -25,8 +27,27 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/7_route.spef
+
+# Every changed net is timed on a placement estimate, every other net on
+# its extracted wires. With the extraction alone the resizer timed its
+# new nets as ideal wires and read +7.5 ps where the route gave -8.7 ps
+# (run R4). The estimate is made for all nets first, so that the resizer
+# estimates each net it changes, and the extraction of the nets that
+# keep their wires then replaces it.
+proc read_kept_parasitics {nets} {
+  set list_file $::flow_dir/7_eco_estimated_nets.txt
+  set out [open $list_file w]
+  foreach net $nets {
+    puts $out [$net getName]
+  }
+  close $out
+  estimate_parasitics -placement
+  exec $::env(PYTHON_EXE) $::script_dir/spef_drop_nets.py \
+    $::flow_dir/7_route.spef $::flow_dir/7_eco_kept.spef $list_file >@ stdout
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::flow_dir/7_eco_kept.spef
+  }
+  file delete $::flow_dir/7_eco_kept.spef
 }
 
 # Incremental global route follows the nets that change in this
@@ -43,6 +64,7 @@ foreach net $shift_nets {
   }
 }
 puts "eco: [llength $shift_nets] nets from the shift repair"
+read_kept_parasitics $shift_nets
 
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $reports/7_eco_setup_before.txt
 hold_report $reports/7_eco_hold_before.txt
@@ -148,6 +170,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $changed new or resized cells, [llength $touched] nets to route again"
+
+read_kept_parasitics $touched
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $reports/7_eco_setup_estimate.txt
+puts [format "eco: estimate before the route: setup %.1f ps, hold %.1f / %.1f ps" \
+        [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
