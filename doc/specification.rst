@@ -21,7 +21,8 @@ coded bit to the equalizer. Up to four outer iterations are run on each
 block, and the hard decisions leave on the decoded-bit stream.
 
 The block is one flat level, ``cortes_teq``, in ASAP7 at 850 MHz
-(1.176 ns), with 12 SRAM macros and about 48,000 placed cells. The
+(1.176 ns), with 12 SRAM macros and about 121,000 placed cells at 16
+lanes, the count per unit of the first synthesis (run P1). The
 number of branch-metric lanes is the parameter ``LANES`` (14 to 24).
 
 Everything in sections 3 to 6 is bit-exact: the reference model
@@ -32,20 +33,23 @@ free wherever this document does not fix it.
 2 Units
 =======
 
-The units and their modules are listed below.
+The units and their modules are listed below. The cell estimates are
+the counts of the first synthesis at 16 lanes (run P1).
 
 ======================================  ==========================  ==============
 unit                                    module                      est. cells
 ======================================  ==========================  ==============
-sample input and sample buffers         ``teq_sample_in``           1,500
-ISI and soft-symbol unit                ``teq_isi``                 6,000
-branch-metric lanes                     ``teq_lanes``               19,000 at 16
-equalizer recursion and demapper        ``teq_eq_core``             6,000
-turbo decoder                           ``teq_decoder``             8,000
-iteration controller and addressing     ``teq_ctrl``                3,000
-decoded-bit output                      ``teq_dec_out``             500
-APB registers and crossings             ``teq_apb``                 2,000
-memory BIST                             ``teq_bist``                2,000
+sample input and decoded-bit output     ``teq_sample_in``,          800
+                                        ``teq_dec_out``
+ISI and soft-symbol unit                ``teq_isi``                 21,157
+branch-metric lanes                     ``teq_lanes``               27,064 at 16
+equalizer recursion and demapper        ``teq_eq_core``             18,447
+equalizer fetch, candidates, control    ``teq_eq_*``                17,848
+turbo decoder                           ``teq_decoder``             19,149
+iteration controller and addressing     ``teq_ctrl``                9,666
+APB registers and crossings             ``teq_apb``                 5,170
+memory BIST                             ``teq_bist``                1,148
+total                                                               120,649
 ======================================  ==========================  ==============
 
 Every SRAM macro, clock gate and synchronizer sits behind a wrapper

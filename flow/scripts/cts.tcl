@@ -240,6 +240,7 @@ foreach {gate pin} $macro_gates {
   dict lappend branches [$net getName] $gate
   puts [format "%-36s on %-34s %6.1f ps  %5.1f um" [$gate getName] [$net getName] $arrival $distance]
 }
+estimate_parasitics -placement
 
 set branch_index 0
 dict for {net_name gates} $branches {
@@ -267,6 +268,7 @@ dict for {net_name gates} $branches {
     set name macro_branch_${branch_index}_$k
     insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] -buffer_name $name
     set loads [get_pins $name/A]
+    estimate_parasitics -placement
   }
   puts [format "branch %d from %s: %d gates, %.1f um, %d repeaters" $branch_index [$driver getName] \
           [llength $gates] $distance $count]
