@@ -105,3 +105,34 @@ S5     a core reset shorter than a pclk period was missed by the   a third reset
        APB side, so an in-flight access hung or completed          the pclk domain and ends in-flight core-side
        without pslverr                                             accesses with pslverr
 =====  ==========================================================  ==============================================  ==========================  ========
+
+4 Findings on the signed-off design
+===================================
+
+The signed-off database of run R4 (sign-off S6) was read again for
+margin at its causes and for what chip integration receives. The
+findings and their coverage are listed below.
+
+=====  ========  =======================================================  ==============================================  ===================================  ========
+no.    severity  failing case                                             fix                                             covered by                           status
+=====  ========  =======================================================  ==============================================  ===================================  ========
+V1     moderate  ``u_smp_ram1``'s macro clock gate met its 320 ps slew    the macro gates of each tree net hang on a      clock pin report of the tree,        open
+                 limit by 0.5 ps, and only through an SLVT tree buffer,   branch of BUFx12 repeaters, one every 60 um     global route and final stages;
+                 because four top-edge gates hung on one level-3 net      from the net's driver; no threshold swap on a   sign-off ``electrical``
+                 140 um from its driver                                   tree cell
+V2     serious   setup -8.7 ps at SS after the repair stage on two ISI    the controller registers the three history      sign-off ``slack``; the repair       open
+                 endpoints, from the job index through selects of 60      slots, one register each; the repair stage      stage's estimate against its own
+                 and 57 loads, where the repair stage had estimated       times changed nets on placement estimates       extraction
+                 +7.5 ps with ideal new wires
+V3     minor     the threshold swap stage was never seen refusing a       a guard test on a doctored footprint; a bench   ``make eco-vt-guard-test``;          open
+                 swap, and a mutant of the APB configuration snapshot     run with clk slower than a third of pclk        sign-off ``mutants``
+                 survived because no run had clk slower than pclk / 3
+V4     serious   closure was shown in a clone with no lock beside it,     the whole sign-off runs from a clean clone      whole sign-off with ``lock``,        open
+                 so ``lock`` and ``record`` were not judged               with the locked limits beside it                ``goals`` and ``record``
+V5     moderate  the hand-off SDC sourced the sign-off's procedures,      the views' SDC is written with the arrival      ``make check-views`` and its         open
+                 and the floorplan and integration documents cited        references resolved; the documents follow the   damaged-view test
+                 earlier runs                                             release run
+V6     moderate  a 32QAM block at K = 2,048 never decodes, because the    none in release 1.0; the limit is stated in     specification section 6              stated
+                 rate matching punctures the systematic stream like the   the specification
+                 parity streams
+=====  ========  =======================================================  ==============================================  ===================================  ========

@@ -56,6 +56,7 @@ module cortes_teq_tb;
   localparam int BLOCK_WORDS      = 157;
   localparam int CORE_SIDE_CYCLES = 16;
   localparam int APB_HANG_CYCLES  = 64;
+  localparam int CORE_SIDE_CLK    = 8;
   localparam int MAX_PRINTED      = 40;
 
   // ----------------------------------------------------------------------
@@ -147,6 +148,18 @@ module cortes_teq_tb;
     #0.301;
     forever #(pclk_period_ns / 2.0) pclk = ~pclk;
   end
+
+  // The interface's handshake times hold at the 1.176 ns clk. A slower clk
+  // adds its extra time to each clk cycle that they contain.
+  function automatic realtime slow_clock_extra_ns(input int clk_cycles);
+    if (clk_period_ns <= 1.176)
+      return 0.0;
+    return clk_cycles * (clk_period_ns - 1.176);
+  endfunction
+
+  function automatic int slow_clock_extra_cycles(input int clk_cycles);
+    return int'($ceil(slow_clock_extra_ns(clk_cycles) / pclk_period_ns));
+  endfunction
 
   longint cycle = 0;
 
@@ -415,7 +428,7 @@ module cortes_teq_tb;
   endfunction
 
   function automatic realtime configuration_budget_ns();
-    return apb_count * 300.0 + 5_000.0;
+    return apb_count * (300.0 + slow_clock_extra_ns(CORE_SIDE_CLK)) + 5_000.0;
   endfunction
 
   function automatic void allow(input realtime more_ns);
@@ -528,7 +541,7 @@ module cortes_teq_tb;
       end
       if (apb_cycles == 2)
         -> apb_access_edge;
-      if (apb_cycles >= APB_HANG_CYCLES) begin
+      if (apb_cycles >= APB_HANG_CYCLES + slow_clock_extra_cycles(CORE_SIDE_CLK)) begin
         fail($sformatf("pready hangs: no response to the access at %03h in %0d pclk cycles", address, apb_cycles));
         break;
       end
@@ -539,7 +552,7 @@ module cortes_teq_tb;
       checks++;
       if (apb_cycles < 3)
         fail($sformatf("access at %03h completed without a wait state", address));
-      if (core_side(address) && apb_cycles > CORE_SIDE_CYCLES)
+      if (core_side(address) && apb_cycles > CORE_SIDE_CYCLES + slow_clock_extra_cycles(CORE_SIDE_CLK))
         fail($sformatf("core-side access at %03h took %0d pclk cycles", address, apb_cycles));
     end
     @(negedge pclk);
@@ -598,7 +611,7 @@ module cortes_teq_tb;
     apb_read(REG_ID, "ID");
     expect_equal(apb_rdata[31:8], 24'hC7E000, "ID bits 31:8");
     expect_true(apb_rdata[7:0] >= 8'd14 && apb_rdata[7:0] <= 8'd24, $sformatf("ID gives %0d lanes, outside 14 to 24", apb_rdata[7:0]));
-    wait_status(32'h7F, 32'h1 << STATUS_IDLE, 2_000.0, "idle after reset");
+    wait_status(32'h7F, 32'h1 << STATUS_IDLE, 2_000.0 + slow_clock_extra_ns(16), "idle after reset");
   endtask
 
   // ----------------------------------------------------------------------
@@ -903,7 +916,7 @@ module cortes_teq_tb;
 
   task automatic end_idle();
     step = "return to idle";
-    wait_status(32'h1E, 32'h1 << STATUS_IDLE, 3_000.0, "idle after the last block");
+    wait_status(32'h1E, 32'h1 << STATUS_IDLE, 3_000.0 + slow_clock_extra_ns(16), "idle after the last block");
   endtask
 
   // ----------------------------------------------------------------------

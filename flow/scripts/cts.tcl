@@ -266,8 +266,8 @@ dict for {net_name gates} $branches {
     set x [expr {($driver_x + ($centre_x - $driver_x) * $k / double($count)) / double($dbu)}]
     set y [expr {($driver_y + ($centre_y - $driver_y) * $k / double($count)) / double($dbu)}]
     set name macro_branch_${branch_index}_$k
-    insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] -buffer_name $name
-    set loads [get_pins $name/A]
+    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] -buffer_name $name]
+    set loads [get_pins [get_full_name $buffer]/A]
     estimate_parasitics -placement
   }
   puts [format "branch %d from %s: %d gates, %.1f um, %d repeaters" $branch_index [$driver getName] \

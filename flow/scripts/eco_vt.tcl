@@ -197,8 +197,11 @@ for {set pass 0} {$pass < 50 && $swaps < $max_swaps} {incr pass} {
 set clock_misses 0
 foreach item [slew_violators $reports/7_eco_vt_slew_scan.txt] {
   lassign $item pin_name slack
-  set pin [get_pins $pin_name]
-  set db_net [[sta::sta_to_db_pin $pin] getNet]
+  set pin [get_pins -quiet $pin_name]
+  set db_net NULL
+  if {[llength $pin] == 1} {
+    set db_net [[sta::sta_to_db_pin $pin] getNet]
+  }
   if {[dict exists $clock_nets $db_net]} {
     incr clock_misses
     set miss [format "%s on clock net %s, %.1f ps over" $pin_name [$db_net getName] [expr {-$slack}]]
