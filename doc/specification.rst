@@ -334,11 +334,26 @@ Bit ``k`` of data symbol ``d`` of burst ``b`` is transmitted bit
 The a-priori value of bit ``j`` is field ``j mod 16`` of word
 ``j div 16`` of ``u_apr_ram``.
 
-This rate matching punctures the three streams alike. A 32QAM block
-therefore decodes up to about ``K`` = 1,500 with one decoder iteration
-an outer iteration, and at ``K`` = 2,048, where 38% of the systematic
-bits are sent, it does not decode at any SNR. The largest ``K`` still
-sets the worst-case cycle count, which the throughput goal is held to.
+6.1 Decoding limits
+-------------------
+
+This rate matching punctures the systematic stream and the two parity
+streams alike, so the share of systematic bits that is sent falls as
+``K`` grows. The limits below follow from the code and the rate
+matching, not from the hardware, and they hold for release 1.0.
+
+=========  =======  ==============================================================
+mode       ``N``    limit
+=========  =======  ==============================================================
+32QAM      2,320    decodes up to about ``K`` = 1,500 with one decoder iteration an
+                    outer iteration; at ``K`` = 2,048, where 38% of the systematic
+                    bits are sent, a block never decodes at any SNR
+16QAM      1,856    a block with ``K`` above 1,856 carries more data bits than
+                    transmitted bits and never decodes
+=========  =======  ==============================================================
+
+Such blocks are still processed in full, and the largest ``K`` sets
+the worst-case cycle count, which the throughput goal is held to.
 
 7 Schedules and cycle budget
 ============================

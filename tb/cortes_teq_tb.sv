@@ -504,6 +504,7 @@ module cortes_teq_tb;
   logic        apb_error    = 1'b0;
   bit          apb_done     = 1'b0;
   int          apb_cycles   = 0;
+  int          core_side_most = 0;
   realtime     apb_end_time = -1.0;
   event        apb_access_edge;
 
@@ -550,6 +551,8 @@ module cortes_teq_tb;
     apb_error = pslverr;
     if (apb_done) begin
       checks++;
+      if (core_side(address) && apb_cycles > core_side_most)
+        core_side_most = apb_cycles;
       if (apb_cycles < 3)
         fail($sformatf("access at %03h completed without a wait state", address));
       if (core_side(address) && apb_cycles > CORE_SIDE_CYCLES + slow_clock_extra_cycles(CORE_SIDE_CLK))
@@ -1496,6 +1499,61 @@ module cortes_teq_tb;
     end_idle();
   endtask
 
+  // With clk slower than a third of pclk the core's copy of the set comes
+  // several pclk cycles after the APB side's snapshot, so a set write can land
+  // between the two.
+  task automatic run_slow_clock();
+    logic [31:0] status;
+    logic [31:0] unloaded;
+    int          set;
+    bit          seen;
+    load_case("qam16", 1'b0);
+    step = "clock ratio";
+    expect_true(clk_period_ns > 3.0 * pclk_period_ns,
+                $sformatf("the run needs clk slower than a third of pclk, and clk has %0.3f ns", clk_period_ns));
+    if (failures != 0)
+      finish_run();
+    start_up();
+    configure();
+    set      = block_set(0);
+    unloaded = set_shadow[set][SET_CTRL] & ~32'h2;
+    plan_block(0);
+    plan_block(0);
+    allow(2 * block_budget_ns(set_iterations(set)) + configuration_budget_ns() + 50_000.0);
+
+    // The block has its copy once STATUS shows it waiting or running, so
+    // unloading the set then must not stop it.
+    step = "set unloaded as the block starts";
+    stream_percent = 100;
+    ready_percent  = 80;
+    start_block(0);
+    seen = 1'b0;
+    while (!seen && (feeder_busy || dec_plan_position == 0)) begin
+      read_status(status);
+      seen = status[STATUS_WAITING] || status[STATUS_RUNNING];
+    end
+    expect_true(seen, "STATUS never showed the block waiting or running");
+    apb_write(set_address(set, SET_CTRL), unloaded, OKAY, "set control unloaded as its block starts");
+    wait_status(32'h1 << STATUS_RUNNING, 32'h1 << STATUS_RUNNING, 300 * clk_period_ns, "block after its set was unloaded at the start");
+    if (failures != 0)
+      finish_run();
+    wait_decoded(1);
+    apb_check(set_address(set, SET_CTRL), unloaded, set_field_mask(SET_CTRL), "set control after the block");
+    end_idle();
+
+    // A write that ends before the last sample word is taken is seen.
+    step = "block on the unloaded set";
+    send_block(0);
+    wait_status(32'hC, 32'h1 << STATUS_WAITING, 300 * clk_period_ns, "block waiting for its unloaded set");
+    repeat (300) @(posedge clk);
+    expect_true(dec_plan_position == 1 && !dec_in_block, "the block started on an unloaded set");
+    apb_write(set_address(set, SET_CTRL), set_shadow[set][SET_CTRL], OKAY, "set control loaded");
+    wait_decoded(2);
+    end_idle();
+    $display("slow_clock: clk at %0.3f ns, core-side accesses took up to %0d pclk cycles (limit %0d)", clk_period_ns,
+             core_side_most, CORE_SIDE_CYCLES + slow_clock_extra_cycles(CORE_SIDE_CLK));
+  endtask
+
   // Memory BIST from idle, then a block on reloaded tables.
   realtime bist_start_time = 0.0;
   realtime ready_seen_time = 0.0;
@@ -1587,6 +1645,7 @@ module cortes_teq_tb;
       "conflicts":   run_conflicts();
       "short_reset": run_short_reset();
       "bist":        run_bist();
+      "slow_clock":  run_slow_clock();
       default:       fail({"unknown test ", test_name});
     endcase
     finish_run();
