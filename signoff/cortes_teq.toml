@@ -18,6 +18,18 @@ odb   = "$final/8_final.odb"
 gds   = "$final/8_final.gds"
 
 # ------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------
+
+# design.json lists twelve runs, the most that a bench may have, so the
+# slow-clock run of the same bench stands here. It counts for coverage and
+# mutants, but not in the bench check or at a release.
+[[extra_bench]]
+top      = "cortes_teq_tb"
+files    = ["tb/cortes_teq_tb.sv"]
+plusargs = ["+test=slow_clock +period_ns=100"]
+
+# ------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------
 

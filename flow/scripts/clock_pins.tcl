@@ -3,25 +3,50 @@
 # Slew and arrival at clock gate and macro clock pins
 # ------------------------------------------------------------------------
 
-# The limit that the slew check applies to one pin, read from the
-# checker's own report of its net.
+# The max_transition of a pin in its slow-corner Liberty (the pin's own
+# or the library default), in ps. No SDC of the block sets one.
 proc clock_pin_limit {pin} {
-  set name [get_full_name $pin]
-  set text [report_check_types -max_slew -verbose -net [get_full_name [get_nets -of_objects $pin]] -digits 2]
+  set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+  set pin_name  [lindex [split [get_full_name $pin] /] end]
+  if {[info exists ::clock_pin_limits($cell_name/$pin_name)]} {
+    return $::clock_pin_limits($cell_name/$pin_name)
+  }
+  if {$cell_name in $::macro_cells} {
+    set file $::lib_dir/$cell_name.lib
+  } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $cell_name -> flavour]} {
+    set vt [dict get {R RVT L LVT SL SLVT} $flavour]
+    set file [lindex [lsort [glob $::lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_2*.lib]] 0]
+  } else {
+    error "clock_pins: no Liberty known for $cell_name"
+  }
+  set in [open $file]
+  set text [read $in]
+  close $in
+  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+    error "clock_pins: no time unit in $file"
+  }
+  set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
   set limit ""
-  set found 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^Pin (\S+) } $line -> current]} {
-      set found [expr {$current eq $name}]
-    } elseif {$found && [regexp {^max slew\s+([-0-9.]+)} $line -> value]} {
-      set limit $value
-      break
+  regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit
+  if {![regexp -indices "cell\\s*\\($cell_name\\)" $text where]} {
+    error "clock_pins: $cell_name not in $file"
+  }
+  set start [lindex $where 0]
+  set end [string first "\n  cell (" $text [expr {$start + 1}]]
+  set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  if {[regexp -indices "pin\\s*\\($pin_name\\)" $body where]} {
+    set pin_body [string range $body [lindex $where 0] end]
+    set next [string first "pin" $pin_body 5]
+    if {$next > 0} {
+      set pin_body [string range $pin_body 0 $next]
     }
+    regexp {max_transition\s*:\s*([0-9.]+)} $pin_body -> limit
   }
   if {$limit eq ""} {
-    error "clock_pins: no slew limit reported for $name"
+    error "clock_pins: no max_transition for $cell_name/$pin_name in $file"
   }
-  return $limit
+  set ::clock_pin_limits($cell_name/$pin_name) [expr {$limit * $scale}]
+  return $::clock_pin_limits($cell_name/$pin_name)
 }
 
 # Clock input pins of every clock gate and every macro
@@ -53,10 +78,12 @@ proc macro_feed_arrivals {macro} {
   }
   set arrivals {}
   foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
-    foreach pin [get_pins -quiet [get_full_name $cell]/*] {
-      if {[get_property $pin is_clock] && [get_property $pin direction] eq "input"} {
-        lappend arrivals [get_property $pin arrival_max_rise]
-      }
+    set name [get_full_name $cell]
+    if {$name eq "" || [string match fake* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -quiet $name/CLK] {
+      lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
   return $arrivals
