@@ -26,7 +26,7 @@ route_openroad = SCAN_EARLY=$(SCAN_EARLY) SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACR
   FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(1) \
   openroad -no_init -no_splash -threads $(1) -exit
 
-.PHONY: cts grt route eco-shift eco eco-vt finish views check-final
+.PHONY: cts grt route eco-shift eco eco-vt finish views check-final eco-vt-guard-test
 
 cts: place
 	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(CTS_CORES) $(SCAN_EARLY),$(FLOW_DIR)/6_cts.odb,\
@@ -72,7 +72,7 @@ VT_SETUP_MARGIN ?= 5
 VT_HOLD_MARGIN  ?= 5
 
 eco-vt: eco
-	$(call stage,eco-vt,$(STAMPS)/eco flow/scripts/eco_vt.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN),$(FLOW_DIR)/7_eco_vt.odb,\
+	$(call stage,eco-vt,$(STAMPS)/eco flow/scripts/eco_vt.tcl flow/scripts/eco_vt_footprint.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN),$(FLOW_DIR)/7_eco_vt.odb,\
 	  VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) $(call route_openroad,$(ROUTE_CORES)) flow/scripts/eco_vt.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_vt_summary.txt
 
@@ -109,3 +109,8 @@ views: finish
 # Bands, pins, macros and chains again on the routed layout
 check-final: finish
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/8_final.odb
+
+# The swap rules of eco_vt.tcl must refuse a pair whose routed shapes
+# differ and keep every cell of the clock network.
+eco-vt-guard-test:
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=2 openroad -no_init -no_splash -threads 2 -exit tests/eco_vt/eco_vt_guard.tcl

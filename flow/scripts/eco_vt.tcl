@@ -22,6 +22,7 @@
 
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/clock_pins.tcl
 source [file dirname [info script]]/eco_vt_footprint.tcl
 
 set flow_dir $::env(FLOW_DIR)
@@ -258,5 +259,6 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/7_eco_vt_hold_paths.txt
 puts [format "eco_vt: after %d swaps: setup %.1f ps, hold %.1f / %.1f ps, %d slew violators" \
         $swaps [sta::worst_slack -max -corner slow] {*}[hold_wns] [llength $slew_after]]
+report_clock_pins $reports/7_eco_vt_clock_pins.txt
 write_summary $reports/7_eco_vt_summary.txt \
   [list "VT swaps" $swaps "slew violators" [llength $slew_after] "clock slew misses left" $clock_misses]
