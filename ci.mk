@@ -9,7 +9,7 @@ CI_CONFIG     ?= signoff/cortes_teq.toml
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_PLACED     ?= build/flow/5_place.odb
 CI_FLOORPLAN  ?= openroad -no_init -exit -python scripts/check_floorplan.py $(CI_PLACED)
-CI_STEPS       = early floorplan
+CI_STEPS       = early floorplan eco-vt-guard
 
 .PHONY: ci ci-function ci-place $(addprefix ci-,$(CI_STEPS))
 
@@ -62,3 +62,7 @@ ci-early:
 # floorplan and scan targets
 ci-floorplan:
 	$(CI_FLOORPLAN)
+
+# swap rules of the threshold swap stage
+ci-eco-vt-guard:
+	$(MAKE) --no-print-directory eco-vt-guard-test
