@@ -114,3 +114,38 @@ check-final: finish
 # differ and keep every cell of the clock network.
 eco-vt-guard-test:
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=2 openroad -no_init -no_splash -threads 2 -exit tests/eco_vt/eco_vt_guard.tcl
+
+# ------------------------------------------------------------------------
+# IR report
+# ------------------------------------------------------------------------
+
+# Static drop of the final database at the workload's power and at 1.25
+# times it. The script reads the power table and figures of a sign-off
+# run on the same database, which make signoff leaves in IR_SIGNOFF.
+IR_SIGNOFF ?= build/signoff/cortes_teq
+IR_BAD      = $(FLOW_DIR)/ir_bad
+
+.PHONY: ir-report ir-report-test
+
+ir-report: finish bumps
+	@mkdir -p $(FLOW_DIR)/logs
+	@IR_SIGNOFF=$(IR_SIGNOFF) $(OPENROAD) flow/scripts/ir_report.tcl > $(FLOW_DIR)/logs/ir-report.log 2>&1 || \
+	  { tail -5 $(FLOW_DIR)/logs/ir-report.log; exit 1; }
+	$(PYTHON) flow/scripts/ir_picture.py $(FLOW_DIR)/ir_report
+	cp $(FLOW_DIR)/ir_report/drop_map.png runs/ir_drop.png
+	@cat $(FLOW_DIR)/ir_report/ir_report.txt
+
+# The report must stop on feed points off their net's straps and on a
+# power table that does not fit the database (tests/ir/README.rst).
+ir-report-test: finish bumps
+	rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)/sources $(IR_BAD)/signoff/power $(FLOW_DIR)/logs
+	sed 's/, 0\.0$$/, 0.7/' $(FLOW_DIR)/power_sources_VSS.vsrc > $(IR_BAD)/sources/power_sources_VDD.vsrc
+	cp $(FLOW_DIR)/power_sources_VSS.vsrc $(IR_BAD)/sources/
+	! IR_SIGNOFF=$(IR_SIGNOFF) IR_SOURCES=$(IR_BAD)/sources IR_OUT=$(IR_BAD)/out \
+	  $(OPENROAD) flow/scripts/ir_report.tcl > $(FLOW_DIR)/logs/ir-report-test-sources.log 2>&1
+	grep "IR report: FAIL feed point .* of VDD is not on an M9 strap of VDD" $(FLOW_DIR)/logs/ir-report-test-sources.log
+	cp $(IR_SIGNOFF)/report.json $(IR_BAD)/signoff/
+	sed '$$d' $(IR_SIGNOFF)/power/instances.tsv > $(IR_BAD)/signoff/power/instances.tsv
+	! IR_SIGNOFF=$(IR_BAD)/signoff IR_OUT=$(IR_BAD)/out \
+	  $(OPENROAD) flow/scripts/ir_report.tcl > $(FLOW_DIR)/logs/ir-report-test-power.log 2>&1
+	grep "IR report: FAIL the power table has" $(FLOW_DIR)/logs/ir-report-test-power.log
