@@ -59,6 +59,7 @@ signoff: finish bumps
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \
 	$(MAKE) --no-print-directory dft DFT_ODB=$(FLOW_DIR)/8_final.odb DFT_DEPS= || failed="$$failed dft"; \
+	$(MAKE) --no-print-directory ir-report || failed="$$failed ir-report"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------
