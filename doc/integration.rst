@@ -10,13 +10,39 @@ cortes-teq integration notes
 1 Block
 =======
 
-cortes-teq is one hard block, ``cortes_teq``, of 280.8 x 187.2 um in
-ASAP7. It is not signed off yet (``README.md`` lists what is open). The
-figures below come from the placed database unless a run is named; the
-routed database of run R1 and its whole sign-off (S3, S4) are recorded
-in ``runs/``. ``make views`` writes the views for integration (section
-8). The ports are given in ``doc/interface.rst``, and the floorplan,
-grid and bumps in ``doc/floorplan.rst``.
+cortes-teq is one hard block, ``cortes_teq``, of 269.244 x 179.496 um
+in ASAP7. The release database is that of run R5, built from a clean
+clone with the RTL of commit 6b0b5d5. The ports are given in
+``doc/interface.rst``, and the floorplan, grid and bumps in
+``doc/floorplan.rst``. ``make views`` writes the views for integration
+(section 8).
+
+1.1 Status
+----------
+
+The last database to be signed off is that of run R4, on the same
+outline with the RTL of commit cf31160. Its whole sign-off, S6, ended
+with SIGNOFF PASS. R5 rebuilds the block with the RTL change of commit
+6b0b5d5, in which the controller registers the ISI unit's three history
+slots. At global route R5 has no overflow, setup +7.9 ps at SS and hold
++9.9 ps at FF on the flow's estimate of the global-route parasitics, and
+its worst clock pin slew is 183.0 ps against 320 ps, at the clock gate
+of ``u_par1_ram``. Its whole sign-off, S7, on the final database in both
+modes, gives the release figures listed below.
+
+==========================================  =======================================================
+figure                                      S7 on R5's final database
+==========================================  =======================================================
+result                                      [[S7: result, checks passed and not applicable]]
+setup slack, func SS / TT / FF, shift SS    [[S7: setup ps, func SS / TT / FF, shift SS]]
+hold slack, func and shift, SS / TT / FF    [[S7: hold ps, func SS / TT / FF, shift SS / TT / FF]]
+worst clock pin slew and its limit          [[S7: worst clock pin slew ps, pin, limit ps]]
+power at the workload's steady state        [[S7: power mW]]
+static IR drop at that power (limit 2.4%)   [[S7: IR drop VDD / VSS %]]
+static IR drop at 1.25 times it (limit 3%)  [[S7: ir-report VDD / VSS % at 1.25 times]]
+==========================================  =======================================================
+
+The port slacks are listed in section 3.2.
 
 2 Clocks and resets
 ===================
@@ -28,12 +54,15 @@ clock. ``rst_n`` and ``presetn`` are asserted asynchronously and released
 inside the block through two-flop synchronizers. Either reset can be
 asserted alone, with the outcomes of ``doc/interface.rst`` section 7.
 
-3 Port budgets
-==============
+3 Ports
+=======
+
+3.1 Budgets
+-----------
 
 The budgets are counted from the mean clock arrival at the block's port
-registers. They are listed below for the functional mode, with their
-drivers and loads.
+registers, and the minimum delays are 0 ps. They are listed below with
+their drivers and loads.
 
 ==================  =========  =========  ===================  ======
 interface           input      output     driver               load
@@ -47,37 +76,72 @@ scan (east), func   450 ps     450 ps     BUFx4_ASAP7_75t_R    5 fF
 ==================  =========  =========  ===================  ======
 
 In the functional mode ``scan_en`` and ``test_mode`` must be held at 0,
-and in shift mode both at 1. In shift the macros take no hold check from
-the APB registers (``constraints/cortes_teq_shift_macros.sdc``): what a
-macro stores while the chains shift is discarded, and no test may read
-memory written in shift. Memory BIST runs in the functional mode. ``scan_out`` carries each chain's last
-functional register in the functional mode. ``dec_ready`` is registered
-at the port, so the decoded stream carries at most one word every two
-cycles (``doc/interface.rst`` section 3).
+and in shift mode both at 1. In shift mode every port has the 4.0 ns
+budget, and the macros take no hold check from the APB registers
+(``constraints/cortes_teq_shift_macros.sdc``). What a macro stores while
+the chains shift is discarded, and no test may read memory written in
+shift. Memory BIST runs in the functional mode. ``scan_out`` carries
+each chain's last functional register in the functional mode.
+``dec_ready`` is registered at the port, so the decoded stream carries
+at most one word every two cycles (``doc/interface.rst`` section 3).
+
+3.2 Timing at the ports
+-----------------------
+
+The port registers of clk lie -31.9 to +52.4 ps (SS) and -18.3 to
++55.2 ps (FF) from their mean clock arrival, and those of pclk -14.5 to
++21.0 ps (SS) and -11.8 to +19.3 ps (FF), in R5's clock tree. The
+sign-off holds them within 58.8 ps of the mean. The worst slacks that
+S7 reads at the ports, against the budgets of section 3.1, are listed
+below.
+
+==================  ================================================
+interface           worst port slack, setup at SS and hold at FF
+==================  ================================================
+samples             [[S7: samples setup SS / hold FF ps]]
+decoded bits        [[S7: decoded bits setup SS / hold FF ps]]
+APB                 [[S7: APB setup SS / hold FF ps]]
+scan, shift         [[S7: scan shift setup SS / hold FF ps]]
+==================  ================================================
+
+3.3 Hold at FF
+--------------
+
+Hold is tightest at the fast corner, where S7 reads the slack of section
+1.1 (R5 at global route: +9.9 ps). The slack is what is left after the
+10 ps hold uncertainty and the 5% early derate on every cell and wire of
+the block. A flat top-level timing keeps it on the block's own paths as
+long as it times them with the same uncertainty and derates. The top's
+clock path ahead of the ``clk`` and ``pclk`` ports is common to the
+launch and capture of every such path, so clock reconvergence pessimism
+removal cancels it. Whatever the top adds beyond the block's settings,
+such as a larger hold uncertainty or a larger early derate on the
+block's clock tree, comes out of this slack, and the block's paths fail
+hold once it is used up. At the ports the block assumes no outside hold
+margin. Input data must not change before the mean clock arrival at the
+port registers, and the outputs change no earlier than that arrival, so
+hold across the boundary rests on the top's own margin.
 
 4 M7 bands
 ==========
 
-The top's sample fabric may use the four full-height bands below. The
-block puts no signal, strap or via on M7 inside them. Outside them the
-block uses M7 for signals and dense power straps.
+The top's sample fabric may use the four full-height bands below
+(run R5). The block puts no signal, strap or via on M7 inside them.
+Outside them the block uses M7 for signals and dense power straps.
 
-=======  ===================
-band     x range (um)
-=======  ===================
-1        0.000 to 21.312
-2        108.992 to 149.504
-3        223.296 to 247.040
-4        267.776 to 280.800
-=======  ===================
+=======  ===================  ======
+band     x range (um)         tracks
+=======  ===================  ======
+1        0.000 to 20.608      322
+2        105.088 to 144.192   611
+3        214.592 to 236.928   349
+4        256.896 to 269.244   193
+=======  ===================  ======
 
-The bands hold 1,541 of the die's 4,387 M7 tracks (35.1%).
-
-The derived outline of 269.244 x 179.496 um (``doc/specification.rst``
-section 11.1), which the committed flow builds (run R4, not yet
-routed), moves the bands to 0.000-20.608, 105.088-144.192,
-214.592-236.928 and 256.896-269.244 um, 1,475 of 4,206 tracks (35.1%,
-floorplan check F4).
+The bands hold 1,475 of the die's 4,206 M7 tracks (35.1%), against the
+third (1,402) that the top reserves. They are the block's M7 routing
+obstructions, fixed at the floorplan, and ``doc/floorplan.rst``
+section 4 derives them.
 
 5 Power
 =======
@@ -85,58 +149,101 @@ floorplan check F4).
 The block's grid reaches M9, with full interleaved VDD and VSS meshes on
 M8 and M9 out to the die edge. It is fed from the package bumps directly
 above it: VDD and VSS alternate on a 50 um array with a VDD bump at the
-lower-left corner, and the north 37.2 um has no bump row. The
-specification's static drop limit is 3% per rail at 1.25 times the peak
-workload, so 2.4% at the workload's own power. This limit is the
-block's whole share, because the block is fed from its own bumps with no
-top-level grid between them. The estimate on the floorplan does not meet
-it yet (``doc/floorplan.rst`` section 7).
+lower-left corner, 24 bumps in all, which feed 22 points on the M9
+straps of each net (``signoff/cortes_teq.power.toml``, the points of
+R5's grid). The north 29.5 um has no bump row.
+
+The specification's static drop limit is 3% per rail at 1.25 times the
+peak workload, so 2.4% at the workload's own power. This limit is the
+block's whole share, because the block is fed from its own bumps with
+no top-level grid between them. The power of the release database and
+its drop, at the workload's power from the sign-off and at 1.25 times
+it from ``make ir-report``, are given in section 1.1. The macros are
+counted at the specification's figures (1.8 mW each single-port macro,
+0.9 mW each two-port, 18 mW for the 12).
 
 6 Test
 ======
 
-Scan has 32 chains of at most 411 flops, from ``scan_in[i]`` to
-``scan_out[i]``, with one DLLx1 lockup latch where a chain passes
-between pclk and clk flops. The six reset-synchronizer flops are outside the
-chains. The memory BIST of all 12 macros is started and read over APB
-(``BIST_START``, ``STATUS``, ``BIST_FAIL``).
+Scan has 32 chains of 410 to 411 flops (13,122 scan flops in R5), from
+``scan_in[i]`` to ``scan_out[i]``, with one DLLx1 lockup latch where a
+chain passes between pclk and clk flops. The six reset-synchronizer
+flops are outside the chains. The memory BIST of all 12 macros is
+started and read over APB (``BIST_START``, ``STATUS``, ``BIST_FAIL``).
 
 7 Models
 ========
 
-The SRAM macros have typical-corner models only, so their paths carry a
-10% derate, and every timing and power figure that rests on them is an
-estimate.
+The SRAM macros have typical-corner models only. Their timing views
+stand in at every corner with a 10% derate each way, and their power is
+taken at the specification's figures. Every figure that rests on them
+is an estimate:
+
+- setup and hold of every path into or out of a macro, at every corner
+  and in both modes;
+- the slew at the macros' clock pins, whose limit (227 ps) and load
+  come from the typical model;
+- the macros' paths in the Liberty views (section 8);
+- the power of the block and the static IR drop.
+
+The GDS holds the macros as empty cells, since the platform has no
+layout for them, and LVS treats them as black boxes.
 
 8 Views
 =======
 
 ``make views`` writes the hand-off views of the final database to
-``build/flow/views`` (``flow/scripts/views.tcl``):
+``build/flow/views`` (``flow/scripts/views.tcl``), and ``make
+check-views`` reads them back against that database
+(``scripts/check_views.py``). The views are listed below.
 
-===============================  ==============================================
-file                             content
-===============================  ==============================================
-``cortes_teq.lef``               abstract: pins, and one obstruction a layer,
-                                 except M7, which is obstructed only between
-                                 the four bands (section 4)
-``cortes_teq_SS.lib``, ``_TT``,  timing models at each corner, each written in
-``_FF``                          a session with only its corner loaded, with
-                                 ideal input drivers, so that the top's drivers
-                                 are counted once
-``cortes_teq.gds``               the layout (the SRAM macros are empty cells)
-``cortes_teq.v``                 the final netlist
-``cortes_teq.spef``              the extracted parasitics
-``cortes_teq.sdc``, ``_shift``   the block's constraints in both modes; they
-                                 source the sign-off's ``sdc.tcl`` for the
-                                 mean clock arrival
-===============================  ==============================================
+===================================  ==============================================
+file                                 content
+===================================  ==============================================
+``cortes_teq.lef``                   abstract: the pins, and one obstruction over
+                                     the whole die on every layer except M7, which
+                                     is obstructed only between the four bands
+``cortes_teq_SS.lib``, ``_TT``,      timing model at each corner, each written in a
+``_FF``                              session with only its corner loaded, without
+                                     the input ports' driving cells
+``cortes_teq.gds``                   the layout, with the macros as empty cells
+``cortes_teq.v``                     the final netlist
+``cortes_teq.spef``                  the extracted parasitics, one file for each
+                                     corner of the kit's extraction rules (ASAP7
+                                     has one, which serves SS, TT and FF)
+``cortes_teq_func_SS.sdc``,          stand-alone constraints of the functional
+``_TT``, ``_FF``                     mode at each corner
+``cortes_teq_shift_SS.sdc``,         stand-alone constraints of scan shift at each
+``_TT``, ``_FF``                     corner, with the shift macros' hold exception
+===================================  ==============================================
 
-The timing models carry the block's OCV derates and the macros' 10%
-(section 7), so their macro paths are estimates. Besides setup, hold
-and clock-to-output arcs, they hold combinational arcs from ``rst_n``
-and ``presetn`` to ``dec_valid``, ``smp_ready``, ``irq`` and
-``pready``: the timing model's path from each reset's assertion to
-those outputs. The views
-were first written from R1's final database, to try the script; the
-views of the signed-off database come with its run.
+The views are read as follows.
+
+- Abstract: read the kit's technology LEF and then ``cortes_teq.lef``.
+  The pins are on M4 on the west and east edges and on M5 on the south
+  edge. M7 is obstructed in three pieces (20.608 to 105.088, 144.192 to
+  214.592 and 236.928 to 256.896 um, from R5's bands), so the top's M7
+  routes cross the block only in the bands of section 4.
+- Timing model: read one ``cortes_teq_CORNER.lib`` with the top's
+  libraries of the same corner, one corner a session. With several
+  corners loaded, OpenSTA gives a fast view the slow corner's
+  clock-to-output, which hides hold misses at the top. The model has no
+  input driver, so the top's own driving cells are counted once.
+- Flat timing: read the kit's cell libraries and the macros' Liberty of
+  one corner, ``cortes_teq.v``, ``cortes_teq.spef`` and
+  ``cortes_teq_MODE_CORNER.sdc``. The SDC sources nothing. Its port
+  delays are numbers counted from the clock ports at 0 ps, each the
+  budget of section 3.1 plus the clock arrival at its reference register
+  at that corner, and its header lists those registers and arrivals.
+  At the top the port delays give way to the top's own paths.
+
+``make check-views`` holds each view to the final database: the ports
+of the netlist and the abstract, the abstract's size, pin edges, layers
+and shapes, its obstructions and its M7 openings against the bands, the
+GDS top cell, the SPEF count, each SDC's text, and each model's ports,
+supply pins and arcs. The models' setup, hold and clock-to-output arcs
+are compared with the block timed the same way, with ideal input
+drivers and without derates, to 1 ps, 1 ps and 3 ps. The port slacks
+read with the views alone must match those of the project's
+constraints to 0.5 ps in each mode and at each corner. The macros'
+paths in the models are estimates (section 7).

@@ -516,8 +516,9 @@ core at 52%                                         47,344 um2
 die width W from (W - 2.16)(2W/3 - 2.16) = 47,344   269.19 um
 die width on a grid of three sites (0.162 um)       269.244 um
 die                                                 269.244 x 179.496 um
-core                                                267.084 x 177.336 um
-utilization of that core                            51.98%
+core, nominal                                       267.084 x 177.336 um
+core as built (656 rows of 0.27 um)                 267.084 x 177.120 um
+utilization of the built core at R1's area          52.04%
 ==================================================  ==============
 
 RTL freeze is declared on the RTL of commit cf31160, and this is the
