@@ -149,3 +149,10 @@ ir-report-test: finish bumps
 	! IR_SIGNOFF=$(IR_BAD)/signoff IR_OUT=$(IR_BAD)/out \
 	  $(OPENROAD) flow/scripts/ir_report.tcl > $(FLOW_DIR)/logs/ir-report-test-power.log 2>&1
 	grep "IR report: FAIL the power table has" $(FLOW_DIR)/logs/ir-report-test-power.log
+
+# Worst setup (SS) and hold (FF) slack at each interface's ports, in both
+# modes, on the final database and its extraction
+.PHONY: port-timing
+port-timing: finish
+	PORT_MODE=func PORT_SDC="$(SDC)" $(call route_openroad,4) flow/scripts/port_timing.tcl
+	PORT_MODE=shift PORT_SDC="$(SHIFT_SDC) $(SHIFT_MACROS_SDC)" $(call route_openroad,4) flow/scripts/port_timing.tcl
