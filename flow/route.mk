@@ -26,7 +26,7 @@ route_openroad = SCAN_EARLY=$(SCAN_EARLY) SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACR
   FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(1) \
   openroad -no_init -no_splash -threads $(1) -exit
 
-.PHONY: cts grt route eco-shift eco eco-vt finish views check-final eco-vt-guard-test
+.PHONY: cts grt route eco-shift eco eco-clean eco-vt finish views check-final eco-vt-guard-test
 
 cts: place
 	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(CTS_CORES) $(SCAN_EARLY),$(FLOW_DIR)/6_cts.odb,\
@@ -71,8 +71,15 @@ eco: eco-shift
 VT_SETUP_MARGIN ?= 5
 VT_HOLD_MARGIN  ?= 5
 
-eco-vt: eco
-	$(call stage,eco-vt,$(STAMPS)/eco flow/scripts/eco_vt.tcl flow/scripts/eco_vt_footprint.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN),$(FLOW_DIR)/7_eco_vt.odb,\
+# Nets at markers left by the repair route lose their wires and are
+# routed again (eco_clean.tcl); eco-vt reads 7_eco_clean.odb.
+eco-clean: eco
+	$(call stage,eco-clean,$(STAMPS)/eco flow/scripts/eco_clean.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES),$(FLOW_DIR)/7_eco_clean.odb,\
+	  $(call route_openroad,$(DR_CORES)) flow/scripts/eco_clean.tcl)
+	@cat $(FLOW_DIR)/reports/7_eco_clean_summary.txt
+
+eco-vt: eco-clean
+	$(call stage,eco-vt,$(STAMPS)/eco-clean flow/scripts/eco_vt.tcl flow/scripts/eco_vt_footprint.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN),$(FLOW_DIR)/7_eco_vt.odb,\
 	  VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) $(call route_openroad,$(ROUTE_CORES)) flow/scripts/eco_vt.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_vt_summary.txt
 

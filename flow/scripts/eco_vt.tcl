@@ -15,7 +15,7 @@
 # clock network is logged and left for the sign-off.
 #
 # The stage reads the repair stage's database and its own extraction
-# (7_eco.spef), which holds for the swapped cells since no wire
+# (7_eco_clean.spef), which holds for the swapped cells since no wire
 # changes. A swap stands only if it does what it was made for and hold
 # at both corners stays at or above VT_HOLD_MARGIN (or at its value
 # before the stage, where that is lower); otherwise it is undone.
@@ -28,14 +28,14 @@ source [file dirname [info script]]/eco_vt_footprint.tcl
 set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
 file mkdir $reports
-read_db $flow_dir/7_eco.odb
+read_db $flow_dir/7_eco_clean.odb
 set block [ord::get_db_block]
 
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/7_eco.spef
+  read_spef -corner $corner $flow_dir/7_eco_clean.spef
 }
 
 set setup_margin $::env(VT_SETUP_MARGIN)

@@ -1,0 +1,104 @@
+# ------------------------------------------------------------------------
+# eco_clean.tcl
+# Route again the nets at the repair route's markers
+# ------------------------------------------------------------------------
+
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/summary.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set reports  $flow_dir/reports
+read_db $flow_dir/7_eco.odb
+set block [ord::get_db_block]
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# The nets named by each marker of a router report
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $in
+  return [dict keys $nets]
+}
+
+proc marker_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  return [regexp -all -line {^\s*violation type} [exec cat $report]]
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {\\ ""} $name]]
+  }
+  return $net
+}
+
+# The repair stage's router can stall with markers where new cells meet
+# old wires (336 on R5, unchanged from its third iteration to its 64th),
+# because it reroutes only the nets that the repair touched. Every net at
+# a marker, old or new, loses its wires and gets a new global route, and
+# the route runs again, up to three rounds.
+set report  $reports/7_eco_drc.rpt
+set markers [marker_count $report]
+puts "eco_clean: $markers markers after the repair route"
+set round 0
+while {$markers > 0 && $round < 3} {
+  incr round
+  set names [marker_nets $report]
+  if {![llength $names]} {
+    error "eco_clean: $markers markers but no net named in $report"
+  }
+  global_route -start_incremental
+  set count 0
+  foreach name $names {
+    set net [find_net $name]
+    if {$net eq "NULL"} {
+      error "eco_clean: no net $name"
+    }
+    if {[$net isSpecial]} {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  global_route -end_incremental -congestion_report_file $reports/7_eco_clean_congestion.rpt
+  set report $reports/7_eco_clean_drc_$round.rpt
+  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+  set markers [marker_count $report]
+  puts "eco_clean: round $round, $count nets routed again, $markers markers"
+}
+
+write_db $flow_dir/7_eco_clean.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/7_eco_clean.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/7_eco_clean.spef
+}
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $reports/7_eco_clean_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/7_eco_clean_hold_paths.txt
+write_summary $reports/7_eco_clean_summary.txt [list "DRC markers" $markers "rounds" $round]
