@@ -26,7 +26,7 @@ route_openroad = SCAN_EARLY=$(SCAN_EARLY) SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACR
   FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(1) \
   openroad -no_init -no_splash -threads $(1) -exit
 
-.PHONY: cts grt route eco-shift eco eco-clean eco-vt finish views check-final eco-vt-guard-test
+.PHONY: cts grt route eco-shift eco eco-clean eco-vt finish views check-views check-views-test check-final eco-vt-guard-test
 
 cts: place
 	$(call stage,cts,$(STAMPS)/place flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(CTS_CORES) $(SCAN_EARLY),$(FLOW_DIR)/6_cts.odb,\
@@ -92,26 +92,48 @@ finish: eco-vt
 $(FLOW_DIR)/8_final.odb: finish
 
 # Hand-off views for chip integration in $(FLOW_DIR)/views: the abstract
-# LEF, a Liberty timing model at each corner (one session a corner), and
-# the GDS, netlist, SPEF and the constraints of both modes under the
-# block's name.
-VIEW_FILES = cortes_teq.lef cortes_teq_SS.lib cortes_teq_TT.lib cortes_teq_FF.lib \
-             cortes_teq.gds cortes_teq.v cortes_teq.spef cortes_teq.sdc \
-             cortes_teq_shift.sdc cortes_teq_shift_macros.sdc
+# LEF, the constraints of both modes and a Liberty model at each corner
+# (one session each; a model reads its corner's func constraints), and
+# the GDS, netlist and SPEF under the block's name. ASAP7 has one set of
+# extraction rules, so one SPEF serves every corner.
+VIEW_FILES = cortes_teq.lef cortes_teq.gds cortes_teq.v cortes_teq.spef \
+             $(foreach corner,SS TT FF,cortes_teq_$(corner).lib cortes_teq_func_$(corner).sdc cortes_teq_shift_$(corner).sdc)
 
 views: finish
-	$(call stage,views,$(STAMPS)/finish flow/scripts/views.tcl $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(ROUTE_CORES),$(FLOW_DIR)/views/cortes_teq.sdc,\
+	$(call stage,views,$(STAMPS)/finish flow/scripts/views.tcl $(SDC) $(SHIFT_SDC) $(SHIFT_MACROS_SDC),$(ROUTE_CORES),$(FLOW_DIR)/views/cortes_teq.spef,\
 	  rm -rf $(FLOW_DIR)/views && \
-	  for view in lef SS TT FF; do \
-	    VIEW=$$view $(call route_openroad,$(ROUTE_CORES)) flow/scripts/views.tcl || exit 1; \
+	  VIEW=lef $(call route_openroad,$(ROUTE_CORES)) flow/scripts/views.tcl && \
+	  for corner in SS TT FF; do \
+	    for mode in func shift; do \
+	      VIEW=sdc MODE=$$mode CORNER=$$corner $(call route_openroad,$(ROUTE_CORES)) flow/scripts/views.tcl || exit 1; \
+	    done; \
+	    VIEW=lib CORNER=$$corner $(call route_openroad,$(ROUTE_CORES)) flow/scripts/views.tcl || exit 1; \
 	  done && \
 	  cp $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/views/cortes_teq.gds && \
 	  cp $(FLOW_DIR)/8_final.v $(FLOW_DIR)/views/cortes_teq.v && \
-	  cp $(FLOW_DIR)/8_final.spef $(FLOW_DIR)/views/cortes_teq.spef && \
-	  cp $(SDC) $(FLOW_DIR)/views/cortes_teq.sdc && \
-	  cp $(SHIFT_SDC) $(FLOW_DIR)/views/cortes_teq_shift.sdc && \
-	  cp $(SHIFT_MACROS_SDC) $(FLOW_DIR)/views/cortes_teq_shift_macros.sdc)
+	  cp $(FLOW_DIR)/8_final.spef $(FLOW_DIR)/views/cortes_teq.spef)
 	@cd $(FLOW_DIR)/views && ls -l $(VIEW_FILES)
+
+# Hand-off views read back against the final database (tests/views)
+check-views: views
+	$(OPENROAD_PYTHON) scripts/check_views.py $(FLOW_DIR)/views $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef
+
+# The check must fail on views with known faults, damaged in a temporary
+# folder, at SS in the functional mode.
+check-views-test: views
+	@mkdir -p $(FLOW_DIR)/logs
+	broken=$$(mktemp -d) && \
+	  $(PYTHON_EXE) tests/views/break_views.py $(FLOW_DIR)/views $$broken/views > $(FLOW_DIR)/logs/break-views.log && \
+	  { ! $(OPENROAD_PYTHON) scripts/check_views.py $$broken/views $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef \
+	      --corners SS --modes func > $(FLOW_DIR)/logs/check-views-test.log; } && \
+	  rm -rf $$broken
+	@cat $(FLOW_DIR)/logs/break-views.log $(FLOW_DIR)/logs/check-views-test.log
+	grep -q "FAIL  lef-edges" $(FLOW_DIR)/logs/check-views-test.log
+	grep -q "FAIL  lef-shapes" $(FLOW_DIR)/logs/check-views-test.log
+	grep -q "FAIL  arc-SS-setup" $(FLOW_DIR)/logs/check-views-test.log
+	grep -q "FAIL  sdc-text-func-SS" $(FLOW_DIR)/logs/check-views-test.log
+	grep -q "FAIL  sdc-func-SS" $(FLOW_DIR)/logs/check-views-test.log
+	grep -q "^FAIL  check_views" $(FLOW_DIR)/logs/check-views-test.log
 
 # Bands, pins, macros and chains again on the routed layout
 check-final: finish
