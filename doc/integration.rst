@@ -228,7 +228,10 @@ The views are read as follows.
   libraries of the same corner, one corner a session. With several
   corners loaded, OpenSTA gives a fast view the slow corner's
   clock-to-output, which hides hold misses at the top. The model has no
-  input driver, so the top's own driving cells are counted once.
+  input driver, so the top's own driving cells are counted once. It
+  carries no OCV derate, so the top must apply its own. The top should
+  time it with propagated clocks, because with ideal clocks OpenSTA
+  takes the model's own clock tree delay off its clock-to-output arcs.
 - Flat timing: read the kit's cell libraries and the macros' Liberty of
   one corner, ``cortes_teq.v``, ``cortes_teq.spef`` and
   ``cortes_teq_MODE_CORNER.sdc``. The SDC sources nothing. Its port
