@@ -42,6 +42,13 @@ R4     cf31160      detailed route  -11.1     -49.4    +2.1      0          0   
 R4     cf31160      repair (eco)    -8.7      -12.7    +8.7      -          0         121,529  16,172       r4-s6-threshold-swaps-and-signoff.rst
 R4     cf31160      VT swaps        +6.0      0        +8.7      -          0         121,529  16,172       r4-s6-threshold-swaps-and-signoff.rst
 R4     cf31160      finish          +6.0      0        +8.7      -          0         121,529  16,172       r4-s6-threshold-swaps-and-signoff.rst
+R5     6b0b5d5      placement       +40.9     0        -1.7      -          -         115,296  15,207       r5-s7-closure.rst
+R5     6b0b5d5      clock tree      +16.0     0        +14.2     -          -         120,763  16,069       r5-s7-closure.rst
+R5     6b0b5d5      global route    +7.9      0        +9.9      0          -         120,851  16,079       r5-s7-closure.rst
+R5     6b0b5d5      detailed route  +1.6      0        +5.1      -          0         120,851  16,079       r5-s7-closure.rst
+R5     6b0b5d5      repair (eco)    -20.2     -125.2   +14.1     -          336       121,148  16,112       r5-s7-closure.rst
+R5     6b0b5d5      marker reroute  -19.2     -117.0   +13.2     -          0         121,148  16,112       r5-s7-closure.rst
+R5     6b0b5d5      VT swaps        +7.9      0        +13.2     -          0         121,148  16,112       r5-s7-closure.rst
 =====  ===========  ==============  ========  =======  ========  =========  ========  =======  ===========  ======================
 
 \* with LANES = 15. R0 was killed out of memory in the first iteration
