@@ -26,12 +26,34 @@ set interfaces {
   scan          {scan_in* scan_out*}
 }
 
-proc worst {paths} {
+# Worst slack of report_checks between the given pins, read from its
+# own report; a report with no slack line is a path that is not there.
+proc worst_slack {direction pins min_max corner} {
+  set file [file join $::reports port_timing_scan.txt]
+  report_checks $direction $pins -path_delay $min_max -corner $corner -group_path_count 1 \
+    -format end > $file
+  set in [open $file]
+  set text [read $in]
+  close $in
   set value ""
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$value eq "" || $slack < $value} {
-      set value $slack
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+(?:\s+\(\w+\))?\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s*\((?:MET|VIOLATED)\)$} $line -> slack]} {
+      if {$value eq "" || $slack < $value} {
+        set value $slack
+      }
+    }
+  }
+  if {$value eq ""} {
+    error "port_timing: no slack read for $direction [llength $pins] pins ($min_max, $corner)"
+  }
+  return $value
+}
+
+proc lowest {args} {
+  set value ""
+  foreach item $args {
+    if {$item ne "" && ($value eq "" || $item < $value)} {
+      set value $item
     }
   }
   return $value
@@ -42,18 +64,16 @@ puts $out [format "%-14s %-8s %12s %12s %6s" interface mode "setup SS" "hold FF"
 dict for {name patterns} $interfaces {
   set inputs  [get_ports -quiet $patterns -filter "direction==input"]
   set outputs [get_ports -quiet $patterns -filter "direction==output"]
-  set paths_setup {}
-  set paths_hold  {}
+  set setup ""
+  set hold  ""
   if {[llength $inputs]} {
-    lappend paths_setup {*}[find_timing_paths -from $inputs -path_delay max -corner slow -group_path_count 1]
-    lappend paths_hold  {*}[find_timing_paths -from $inputs -path_delay min -corner fast -group_path_count 1]
+    set setup [lowest $setup [worst_slack -from $inputs max slow]]
+    set hold  [lowest $hold  [worst_slack -from $inputs min fast]]
   }
   if {[llength $outputs]} {
-    lappend paths_setup {*}[find_timing_paths -to $outputs -path_delay max -corner slow -group_path_count 1]
-    lappend paths_hold  {*}[find_timing_paths -to $outputs -path_delay min -corner fast -group_path_count 1]
+    set setup [lowest $setup [worst_slack -to $outputs max slow]]
+    set hold  [lowest $hold  [worst_slack -to $outputs min fast]]
   }
-  set setup [worst $paths_setup]
-  set hold  [worst $paths_hold]
   puts $out [format "%-14s %-8s %12s %12s %6d" $name $mode \
                [expr {$setup eq "" ? "-" : [format %.1f $setup]}] \
                [expr {$hold eq "" ? "-" : [format %.1f $hold]}] \
