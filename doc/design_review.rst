@@ -53,7 +53,7 @@ R5     serious   a table reload and a BIST start landed inside a          sets w
                                                                           while busy are refused
 R6     serious   the interleaved extrinsic path took six cycles           the step counter drives the table macro's       assertion in ``teq_decoder``;        pass P4
                                                                           address pins directly                           placed timing of the path
-R7     serious   an outline sized from synthesis missed 52% after         outline fixed from the first routed run's       utilization in the floorplan         miss F2
+R7     serious   an outline sized from synthesis missed 52% after         outline fixed from the first routed run's       utilization in the floorplan         pass F6
                  scan and repair growth                                   cell area, at RTL freeze                        check on the routed layout
 R8     serious   the planned grid could not hold 2.4% drop                full M8 and M9 mesh, feed points under each     IR estimate on the floorplan;        pass S4
                                                                           pad, dense M7 outside the bands, macro clocks   sign-off ir at every full run
@@ -116,23 +116,32 @@ findings and their coverage are listed below.
 =====  ========  =======================================================  ==============================================  ===================================  ========
 no.    severity  failing case                                             fix                                             covered by                           status
 =====  ========  =======================================================  ==============================================  ===================================  ========
-V1     moderate  ``u_smp_ram1``'s macro clock gate met its 320 ps slew    the macro gates of each tree net hang on a      clock pin report of the tree,        open
+V1     moderate  ``u_smp_ram1``'s macro clock gate met its 320 ps slew    the macro gates of each tree net hang on a      clock pin report of the tree,        pass S7
                  limit by 0.5 ps, and only through an SLVT tree buffer,   branch of BUFx12 repeaters, one every 60 um     global route and final stages;
                  because four top-edge gates hung on one level-3 net      from the net's driver; no threshold swap on a   sign-off ``electrical``
                  140 um from its driver                                   tree cell
-V2     serious   setup -8.7 ps at SS after the repair stage on two ISI    the controller registers the three history      sign-off ``slack``; the repair       open
+V2     serious   setup -8.7 ps at SS after the repair stage on two ISI    the controller registers the three history      sign-off ``slack``; the repair       miss R5
                  endpoints, from the job index through selects of 60      slots, one register each; the repair stage      stage's estimate against its own
                  and 57 loads, where the repair stage had estimated       times changed nets on placement estimates       extraction
                  +7.5 ps with ideal new wires
-V3     minor     the threshold swap stage was never seen refusing a       a guard test on a doctored footprint; a bench   ``make eco-vt-guard-test``;          open
+V3     minor     the threshold swap stage was never seen refusing a       a guard test on a doctored footprint; a bench   ``make eco-vt-guard-test``;          pass G2
                  swap, and a mutant of the APB configuration snapshot     run with clk slower than a third of pclk        sign-off ``mutants``
                  survived because no run had clk slower than pclk / 3
-V4     serious   closure was shown in a clone with no lock beside it,     the whole sign-off runs from a clean clone      whole sign-off with ``lock``,        open
+V4     serious   closure was shown in a clone with no lock beside it,     the whole sign-off runs from a clean clone      whole sign-off with ``lock``,        miss S7
                  so ``lock`` and ``record`` were not judged               with the locked limits beside it                ``goals`` and ``record``
-V5     moderate  the hand-off SDC sourced the sign-off's procedures,      the views' SDC is written with the arrival      ``make check-views`` and its         open
+V5     moderate  the hand-off SDC sourced the sign-off's procedures,      the views' SDC is written with the arrival      ``make check-views`` and its         pass W2
                  and the floorplan and integration documents cited        references resolved; the documents follow the   damaged-view test
                  earlier runs                                             release run
 V6     moderate  a 32QAM block at K = 2,048 never decodes, because the    none in release 1.0; the limit is stated in     specification section 6              stated
                  rate matching punctures the systematic stream like the   the specification
                  parity streams
 =====  ========  =======================================================  ==============================================  ===================================  ========
+
+V2 stays a miss. The slot registers took placement setup from -3.1 ps
+(R4) to +40.9 ps (R5), but the repair stage's slew buffer on a 74-load
+select in ``u_rmw`` cost about 21 ps after the route, where its
+placement estimate had read +15.3 ps overall, and five threshold swaps
+were still needed. V4 stays a miss because S7, judged with the lock,
+passed ``lock`` and ``goals`` and failed ``record`` on the exceptions
+figure that the RTL change moved (``runs/r5-s7-closure.rst``). "stated"
+means that the limit is written into the specification and not fixed.

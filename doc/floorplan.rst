@@ -52,7 +52,7 @@ global route  16,079 um2      51.9%
 ============  ==============  ===========
 
 On R5's final database the floorplan check reads
-[[S7: routed utilization % from check-final]].
+52.0% (``check-final`` on R5's final database, run F6).
 
 Every flow run before R4 used the first outline of 280.8 x 187.2 um,
 with a core of 278.64 x 184.95 um (51,534 um2, 685 rows). It was sized

@@ -28,17 +28,20 @@ slots. At global route R5 has no overflow, setup +7.9 ps at SS and hold
 +9.9 ps at FF on the flow's estimate of the global-route parasitics, and
 its worst clock pin slew is 183.0 ps against 320 ps, at the clock gate
 of ``u_par1_ram``. Its whole sign-off, S7, on the final database in both
-modes, gives the release figures listed below.
+modes, gives the figures listed below. S7 ended with SIGNOFF FAIL on
+``record`` alone, because the recorded exceptions figure was R4's, so
+R5 is not signed off yet and R4 stays the signed-off database. The
+views of section 8 are written from R5.
 
 ==========================================  =======================================================
 figure                                      S7 on R5's final database
 ==========================================  =======================================================
-result                                      [[S7: result, checks passed and not applicable]]
-setup slack, func SS / TT / FF, shift SS    [[S7: setup ps, func SS / TT / FF, shift SS]]
-hold slack, func and shift, SS / TT / FF    [[S7: hold ps, func SS / TT / FF, shift SS / TT / FF]]
-worst clock pin slew and its limit          [[S7: worst clock pin slew ps, pin, limit ps]]
-power at the workload's steady state        [[S7: power mW]]
-static IR drop at that power (limit 2.4%)   [[S7: IR drop VDD / VSS %]]
+result                                      FAIL on ``record`` alone; 29 passed, lock and goals too
+setup slack, func SS / TT / FF, shift SS    +7.9 / +272.2 / +405.8 ps; shift +4,765.6 ps
+hold slack, func and shift, SS / TT / FF    +42.1 / +27.2 / +13.2 ps; shift +42.1 / +27.2 / +12.2 ps
+worst clock pin slew and its limit          181.5 ps against 320 ps at ``u_par1_ram``'s clock gate
+power at the workload's steady state        44.46 mW (estimate)
+static IR drop at that power (limit 2.4%)   1.58% / 1.32% (estimate)
 static IR drop at 1.25 times it (limit 3%)  [[S7: ir-report VDD / VSS % at 1.25 times]]
 ==========================================  =======================================================
 
@@ -91,18 +94,20 @@ at most one word every two cycles (``doc/interface.rst`` section 3).
 The port registers of clk lie -31.9 to +52.4 ps (SS) and -18.3 to
 +55.2 ps (FF) from their mean clock arrival, and those of pclk -14.5 to
 +21.0 ps (SS) and -11.8 to +19.3 ps (FF), in R5's clock tree. The
-sign-off holds them within 58.8 ps of the mean. The worst slacks that
-S7 reads at the ports, against the budgets of section 3.1, are listed
-below.
+sign-off holds them within 58.8 ps of the mean. The worst slacks at the
+ports of R5's final database, against the budgets of section 3.1, are
+listed below in ps (``make port-timing``, run T7, on the finish stage's
+extraction).
 
-==================  ================================================
-interface           worst port slack, setup at SS and hold at FF
-==================  ================================================
-samples             [[S7: samples setup SS / hold FF ps]]
-decoded bits        [[S7: decoded bits setup SS / hold FF ps]]
-APB                 [[S7: APB setup SS / hold FF ps]]
-scan, shift         [[S7: scan shift setup SS / hold FF ps]]
-==================  ================================================
+==================  ===========  ==========  ===========  ==========
+interface           func setup   func hold   shift setup  shift hold
+                    at SS        at FF       at SS        at FF
+==================  ===========  ==========  ===========  ==========
+samples             +135.0       +36.9       +5,536.1     +23.7
+decoded bits        +167.2       +48.5       +5,668.3     +35.2
+APB                 +4,958.2     +15.5       +5,563.5     +15.5
+scan                +213.6       +57.5       +5,625.5     +44.8
+==================  ===========  ==========  ===========  ==========
 
 3.3 Hold at FF
 --------------

@@ -49,6 +49,7 @@ R5     6b0b5d5      detailed route  +1.6      0        +5.1      -          0   
 R5     6b0b5d5      repair (eco)    -20.2     -125.2   +14.1     -          336       121,148  16,112       r5-s7-closure.rst
 R5     6b0b5d5      marker reroute  -19.2     -117.0   +13.2     -          0         121,148  16,112       r5-s7-closure.rst
 R5     6b0b5d5      VT swaps        +7.9      0        +13.2     -          0         121,148  16,112       r5-s7-closure.rst
+R5     6b0b5d5      finish          +7.9      0        +13.2     -          -         121,148  16,112       r5-s7-closure.rst
 =====  ===========  ==============  ========  =======  ========  =========  ========  =======  ===========  ======================
 
 \* with LANES = 15. R0 was killed out of memory in the first iteration
@@ -134,6 +135,14 @@ S6     d651cb8      whole run, both modes, on R4's final          **SIGNOFF PASS
                     database (derived outline), no pending row    lock, frozen, antenna, levels, faults, record;
                                                                   setup +6.0 ps, hold +8.7 ps (FF), 44.7 mW,
                                                                   IR 1.58% / 1.32%; 60 minutes
+S7     cb8e18d      whole run, both modes, on R5's final          SIGNOFF FAIL on record alone
+                    database, clean clone with the locked limits  (``excepted_endpoints`` 8,131 against R4's
+                    beside it (``make signoff``)                  8,129); 29 passed with lock and goals; setup
+                                                                  +7.9 ps, hold +13.2 ps (FF), 44.46 mW, IR
+                                                                  1.58% / 1.32%; 63 minutes
+S8     cb8e18d      ``--release`` on R5's final database          SIGNOFF FAIL on record alone, as S7
+S9     cb8e18d      ``--only exceptions --record`` on R5          exceptions figures of ``runs/signoff.csv``
+                                                                  renewed from R5
 C6     af17982      ``.ci/run`` in a fresh clone, empty HOME,     4 passed, 0 failed in 40 minutes: function
                     derived outline                               PASS (design, bench 16/16, coverage,
                                                                   mutants), placement WNS -3.1 ps, early
@@ -193,5 +202,29 @@ G1     R1, R4 routed  repair stage's guards       R1: 7 tie nets with several lo
 F5     R4 grid        ``make signoff``'s feed-    fails on the first outline's committed
                       point comparison            points against the R4 grid's, passes on
                                                   the regenerated file
+G2     unit block     ``make eco-vt-guard-test``  the swap rules refuse INVx2 with pin A moved
+                                                  18 nm and AND2x2 with an M1 obstruction
+                                                  moved, name both, accept BUFx2 and AO21x1,
+                                                  and keep the clock buffer, clock gate, leaf
+                                                  buffer and dummy load out of the swaps
+M2     cb8e18d RTL    mutants with the            control mutants 15 of 20 (14 of 20 on the
+                      slow_clock run              design's own bench); survivor 91, the APB
+                                                  snapshot condition, caught at clk 100 ns
+T7     R5 final       ``make port-timing``        func: samples +135.0 / +36.9 ps, decoded
+                                                  bits +167.2 / +48.5, APB +4,958.2 / +15.5
+                                                  (setup SS / hold FF); shift hold at least
+                                                  +15.5 ps
+W2     R5 final       ``make check-views``        34 of 34 items pass: LEF pins and edges,
+                                                  M7 openings, Liberty at SS, TT, FF, three
+                                                  arcs within 0.55 ps, 213 func and 158 shift
+                                                  port slacks within 0.5 ps
+W3     R5 final       ``make check-views-test``   5 of 16 items fail on the damaged views, as
+                                                  listed (lef-edges, lef-shapes, arc-SS-setup,
+                                                  sdc-text-func-SS, sdc-func-SS)
+F6     R5 final       ``check-final``             10 of 10 items pass (utilization 52.0%,
+                                                  SLVT 21.7%, 32 chains of 410 to 411, M7
+                                                  bands clear)
+D4     R5 final       ``make dft``                scan shift 32 of 32 chains flushed, four-
+                                                  state PASS, netlist BIST of the 12 macros over APB BIST_FAIL 000 after 2,593 cycles (the run with a stuck bit injected in u_par1_ram reads BIST_FAIL 008, that macro)
 =====  =============  ==========================  ===========================================
 
