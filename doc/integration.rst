@@ -42,7 +42,7 @@ hold slack, func and shift, SS / TT / FF    +42.1 / +27.2 / +13.2 ps; shift +42.
 worst clock pin slew and its limit          181.5 ps against 320 ps at ``u_par1_ram``'s clock gate
 power at the workload's steady state        44.46 mW (estimate)
 static IR drop at that power (limit 2.4%)   1.58% / 1.32% (estimate)
-static IR drop at 1.25 times it (limit 3%)  [[S7: ir-report VDD / VSS % at 1.25 times]]
+static IR drop at 1.25 times it (limit 3%)  1.99% / 1.65% (``make ir-report``, I2, estimate)
 ==========================================  =======================================================
 
 The port slacks are listed in section 3.2.

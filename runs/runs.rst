@@ -226,5 +226,9 @@ F6     R5 final       ``check-final``             10 of 10 items pass (utilizati
                                                   bands clear)
 D4     R5 final       ``make dft``                scan shift 32 of 32 chains flushed, four-
                                                   state PASS, netlist BIST of the 12 macros over APB BIST_FAIL 000 after 2,593 cycles (the run with a stuck bit injected in u_par1_ram reads BIST_FAIL 008, that macro)
+I2     R5 final       ``make ir-report``          1.25 times the workload's power: VDD 1.99%,
+                                                  VSS 1.65% against 3%, at the ``u_win_ram``
+                                                  macros (estimate); at 1.00 times the
+                                                  sign-off's 1.58% and 1.32%
 =====  =============  ==========================  ===========================================
 

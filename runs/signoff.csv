@@ -5,7 +5,7 @@ cortes_teq,bench_steady_to_ns,257854
 cortes_teq,cell_area_um2,16013.3
 cortes_teq,core_area_um2,47305.9
 cortes_teq,die_area_um2,48328.2
-cortes_teq,excepted_endpoints,8129
+cortes_teq,excepted_endpoints,8131
 cortes_teq,exceptions,17
 cortes_teq,hold_slack_ns,0.008717
 cortes_teq,max_delays_ns,11.176
