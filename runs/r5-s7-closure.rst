@@ -10,7 +10,7 @@ R5 and S7: closure against the locked limits
 R5 rebuilds the derived outline (269.244 x 179.496 um) from synthesis,
 with three changes made at their causes: the ISI unit's history slots
 are registered in the controller (RTL commit 6b0b5d5), the macro clock
-gates hang on branches of their own (commit b54d652 and the fixes that
+gates hang on branches of their own (commit cbc7ff8 and the fixes that
 follow it), and the repair stage times the nets that it changes on
 placement estimates (commit ee373b8). It ran by ``make`` in a clean
 clone with the locked limits beside it and an empty HOME. The clone was

@@ -47,7 +47,7 @@ that rest on the SRAM macros' typical-only models are estimates.
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | 0 pins over; worst slew 268.3 ps against 320 ps, worst load 18.5 fF against 23.04 fF | S7 | met |
 | clock pins of gates and macros | at least 10% under their slew limit at SS, no threshold swap on the tree | worst 181.5 ps against 320 ps (43.3% under) at `u_par1_ram`'s clock gate; macro pins at most 30 ps against 227 ps | R5 final | met |
 | routing, DRC (sign-off deck), LVS, placement, macros, grid | no marker, pass | routing 0 markers, 0 opens, 0 shorts; drc 0 judged markers on 98 of 486 windows; lvs, placement, macros, grid pass | S7 | met |
-| clocks, corners, parasitics, sdc, constrained, exceptions | pass | all pass; clk port registers within 49.2 ps of the mean (limit 58.8) | S7 | met |
+| clocks, corners, parasitics, sdc, constrained, exceptions | pass | all pass; clk port registers at most 52.2 ps from the mean (FF; limit 58.8) | S7 | met |
 | power at the workload's steady state | computed | 44.46 mW (estimate: stated macro power) | S7 | met |
 | static IR drop | <= 2.4% per rail at peak power (3% at 1.25 times it) | 1.58% VDD, 1.32% VSS; 1.99% and 1.65% at 1.25 times (estimates) | S7, I2 | met |
 | iteration cycles, 32QAM block | <= 25,000 | 22,768 | S7 | met |
@@ -64,7 +64,7 @@ that rest on the SRAM macros' typical-only models are estimates.
 | memory BIST on the final netlist | all 12 macros pass over APB | BIST_FAIL 000 after 2,593 cycles; a stuck bit injected in `u_par1_ram` reads 008 | R5 final | met |
 | four-state reset | no control output X | none X on the RTL and the final netlist | R5 final | met |
 | hand-off views read back | LEF pins and edges, Liberty loads, arcs within 1 to 3 ps, stand-alone SDC | 34 of 34 items; arcs within 0.55 ps; port slacks from the view SDC within 0.5 ps | R5 final | met |
-| own checks seen failing on bad inputs | each check | floorplan, DFT, threshold-swap guard, IR report, views | F3, D2, G2, I2, W3 | met |
+| own checks seen failing on bad inputs | each check | floorplan, DFT, threshold-swap guard and views fail on their bad inputs; the IR report's bad-input test ran only on development copies, not on R5 | F3, D2, G2, W3 | met, IR test not rerun |
 
 Open:
 
