@@ -230,5 +230,8 @@ I2     R5 final       ``make ir-report``          1.25 times the workload's powe
                                                   VSS 1.65% against 3%, at the ``u_win_ram``
                                                   macros (estimate); at 1.00 times the
                                                   sign-off's 1.58% and 1.32%
+I3     R5 final       ``make ir-report-test``     stops on VSS feed points given as VDD's ("not
+                                                  on an M9 strap of VDD") and on a power table
+                                                  one instance short (860,454 against 860,455)
 =====  =============  ==========================  ===========================================
 

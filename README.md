@@ -64,7 +64,7 @@ that rest on the SRAM macros' typical-only models are estimates.
 | memory BIST on the final netlist | all 12 macros pass over APB | BIST_FAIL 000 after 2,593 cycles; a stuck bit injected in `u_par1_ram` reads 008 | R5 final | met |
 | four-state reset | no control output X | none X on the RTL and the final netlist | R5 final | met |
 | hand-off views read back | LEF pins and edges, Liberty loads, arcs within 1 to 3 ps, stand-alone SDC | 34 of 34 items; arcs within 0.55 ps; port slacks from the view SDC within 0.5 ps | R5 final | met |
-| own checks seen failing on bad inputs | each check | floorplan, DFT, threshold-swap guard and views fail on their bad inputs; the IR report's bad-input test ran only on development copies, not on R5 | F3, D2, G2, W3 | met, IR test not rerun |
+| own checks seen failing on bad inputs | each check | floorplan, DFT, threshold-swap guard, views and IR report each fail on their bad inputs | F3, D2, G2, W3, I3 | met |
 
 Open:
 
