@@ -116,7 +116,7 @@ findings and their coverage are listed below.
 =====  ========  =======================================================  ==============================================  ===================================  ========
 no.    severity  failing case                                             fix                                             covered by                           status
 =====  ========  =======================================================  ==============================================  ===================================  ========
-V1     moderate  ``u_smp_ram1``'s macro clock gate met its 320 ps slew    the macro gates of each tree net hang on a      clock pin report of the tree,        pass S7
+V1     moderate  ``u_smp_ram1``'s macro clock gate met its 320 ps slew    the macro gates of each tree net hang on a      clock pin report of the tree,        pass S11
                  limit by 0.5 ps, and only through an SLVT tree buffer,   branch of BUFx12 repeaters, one every 60 um     global route and final stages;
                  because four top-edge gates hung on one level-3 net      from the net's driver; no threshold swap on a   sign-off ``electrical``
                  140 um from its driver                                   tree cell
@@ -127,7 +127,7 @@ V2     serious   setup -8.7 ps at SS after the repair stage on two ISI    the co
 V3     minor     the threshold swap stage was never seen refusing a       a guard test on a doctored footprint; a bench   ``make eco-vt-guard-test``;          pass G2
                  swap, and a mutant of the APB configuration snapshot     run with clk slower than a third of pclk        sign-off ``mutants``
                  survived because no run had clk slower than pclk / 3
-V4     serious   closure was shown in a clone with no lock beside it,     the whole sign-off runs from a clean clone      whole sign-off with ``lock``,        miss S7
+V4     serious   closure was shown in a clone with no lock beside it,     the whole sign-off runs from a clean clone      whole sign-off with ``lock``,        pass S11
                  so ``lock`` and ``record`` were not judged               with the locked limits beside it                ``goals`` and ``record``
 V5     moderate  the hand-off SDC sourced the sign-off's procedures,      the views' SDC is written with the arrival      ``make check-views`` and its         pass W2
                  and the floorplan and integration documents cited        references resolved; the documents follow the   damaged-view test
@@ -141,7 +141,10 @@ V2 stays a miss. The slot registers took placement setup from -3.1 ps
 (R4) to +40.9 ps (R5), but the repair stage's slew buffer on a 74-load
 select in ``u_rmw`` cost about 21 ps after the route, where its
 placement estimate had read +15.3 ps overall, and five threshold swaps
-were still needed. V4 stays a miss because S7, judged with the lock,
-passed ``lock`` and ``goals`` and failed ``record`` on the exceptions
-figure that the RTL change moved (``runs/r5-s7-closure.rst``). "stated"
+were still needed. V4 passes in S11: S7, judged with the lock, had
+failed ``record`` alone, on the exceptions figure that the RTL change
+moved, and after S10 wrote R5's figures into ``runs/signoff.csv`` the
+whole ``make signoff`` in the clean clone (S11) and the release run
+(S12) ended with SIGNOFF PASS, ``lock``, ``goals`` and ``record``
+passing (``runs/r5-release.rst``). "stated"
 means that the limit is written into the specification and not fixed.

@@ -249,9 +249,10 @@ There the worst points were the supply pins of the window register
 files in the east band, whose current crosses the band on M6 from the
 nearest M7 straps, and more M6 over the bands was kept in reserve. The
 derived outline keeps that structure. The sign-off's own static
-analysis of R4's final database (run S6), on the same outline, grid and
-feed points, read 1.58% on VDD and 1.32% on VSS at the workload's
-44.7 mW, against 2.4%, so the extra M6 is not needed. The figures of
+analysis of the release database (R5, run S11), on the same outline,
+grid and feed points, read 1.58% on VDD and 1.32% on VSS at the
+workload's 44.46 mW, against 2.4%, so the extra M6 is not needed (R4's,
+run S6, read the same at 44.7 mW). The figures of
 the release database are given in ``doc/integration.rst`` section 1.1.
 
 8 Runs

@@ -20,29 +20,25 @@ clone with the RTL of commit 6b0b5d5. The ports are given in
 1.1 Status
 ----------
 
-The last database to be signed off is that of run R4, on the same
-outline with the RTL of commit cf31160. Its whole sign-off, S6, ended
-with SIGNOFF PASS. R5 rebuilds the block with the RTL change of commit
-6b0b5d5, in which the controller registers the ISI unit's three history
-slots. At global route R5 has no overflow, setup +7.9 ps at SS and hold
-+9.9 ps at FF on the flow's estimate of the global-route parasitics, and
-its worst clock pin slew is 183.0 ps against 320 ps, at the clock gate
-of ``u_par1_ram``. Its whole sign-off, S7, on the final database in both
-modes, gives the figures listed below. S7 ended with SIGNOFF FAIL on
-``record`` alone, because the recorded exceptions figure was R4's, so
-R5 is not signed off yet and R4 stays the signed-off database. The
-views of section 8 are written from R5.
+The release database, release 1.0, is that of run R5, the content of
+commit b8c8782 built in a clean clone. Its whole sign-off in both
+modes, S11 (``make signoff``, with the locked limits beside the clone),
+ended with SIGNOFF PASS, ``lock``, ``goals`` and ``record`` passing,
+and so did the release run S12 (``--release``) on the same database.
+The project's own checks passed on it in S11. The views of section 8
+are written from it. Its figures are listed below.
 
 ==========================================  =======================================================
-figure                                      S7 on R5's final database
+figure                                      S11 on R5's final database
 ==========================================  =======================================================
-result                                      FAIL on ``record`` alone; 29 passed, lock and goals too
-setup slack, func SS / TT / FF, shift SS    +7.9 / +272.2 / +405.8 ps; shift +4,765.6 ps
+result                                      SIGNOFF PASS; 30 passed, lock, goals and record too
+setup slack, func SS / TT / FF, shift SS    +7.9 / +272.2 / +357.6 ps; shift +4,765.6 ps
 hold slack, func and shift, SS / TT / FF    +42.1 / +27.2 / +13.2 ps; shift +42.1 / +27.2 / +12.2 ps
 worst clock pin slew and its limit          181.5 ps against 320 ps at ``u_par1_ram``'s clock gate
+                                            (R5's final clock pin report)
 power at the workload's steady state        44.46 mW (estimate)
 static IR drop at that power (limit 2.4%)   1.58% / 1.32% (estimate)
-static IR drop at 1.25 times it (limit 3%)  1.99% / 1.65% (``make ir-report``, I2, estimate)
+static IR drop at 1.25 times it (limit 3%)  1.99% / 1.65% (``make ir-report`` in S11, estimate)
 ==========================================  =======================================================
 
 The port slacks are listed in section 3.2.
@@ -112,7 +108,7 @@ scan                +213.6       +57.5       +5,625.5     +44.8
 3.3 Hold at FF
 --------------
 
-Hold is tightest at the fast corner, where S7 reads the slack of section
+Hold is tightest at the fast corner, where S11 reads the slack of section
 1.1 (R5 at global route: +9.9 ps). The slack is what is left after the
 10 ps hold uncertainty and the 5% early derate on every cell and wire of
 the block. A flat top-level timing keeps it on the block's own paths as

@@ -166,11 +166,14 @@ damaged views fail 5 of 16 items as intended.
 ============
 
 The table below compares the release database with R4 (sign-off S6).
+R5's setup at FF first stood here as +405.8 ps, a figure not taken from
+S7's report; the sign-off of the same database (S11,
+``runs/r5-release.rst``) and the finish stage read +357.6 ps.
 
 =====================================  ======================  ======================
 figure                                 R4 (S6)                 R5 (S7)
 =====================================  ======================  ======================
-setup, func SS / TT / FF (ps)          +6.0 / +288.5 / +405.0  +7.9 / +272.2 / +405.8
+setup, func SS / TT / FF (ps)          +6.0 / +288.5 / +405.0  +7.9 / +272.2 / +357.6
 hold, func SS / TT / FF (ps)           +22.5 / +19.2 / +8.7    +42.1 / +27.2 / +13.2
 hold, shift FF (ps)                    +8.7                    +12.2
 threshold swaps after the repair       5 (one on the tree)     5 (none on the tree)

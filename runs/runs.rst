@@ -143,6 +143,16 @@ S7     cb8e18d      whole run, both modes, on R5's final          SIGNOFF FAIL o
 S8     cb8e18d      ``--release`` on R5's final database          SIGNOFF FAIL on record alone, as S7
 S9     cb8e18d      ``--only exceptions --record`` on R5          exceptions figures of ``runs/signoff.csv``
                                                                   renewed from R5
+S10    9d09ea5      whole run, both modes, ``--record``, on R5's  **SIGNOFF PASS**: 29 passed; record not
+                    final database, clean clone with the locked   applicable (16 figures written to
+                    limits beside it, ``-j 8``                    ``runs/signoff.csv``); 43 minutes
+S11    b8c8782      whole run, both modes, on R5's final          **SIGNOFF PASS**: 30 passed, lock, goals and
+                    database, clean clone with the locked limits  record (18 of 18) among them; setup +7.9 ps,
+                    beside it (``make signoff JOBS=8``)           hold +12.2 ps (shift FF), 44.46 mW, IR
+                                                                  1.58% / 1.32%; own checks pass; 49 minutes
+S12    b8c8782      ``--release`` on R5's final database, after   **SIGNOFF PASS**: 30 passed, record 18 of 18;
+                    S11's sign-off, ``-j 8``                      control mutants 14 of 20 (70.0%) on the
+                                                                  design's own bench; 46 minutes; release 1.0
 C6     af17982      ``.ci/run`` in a fresh clone, empty HOME,     4 passed, 0 failed in 40 minutes: function
                     derived outline                               PASS (design, bench 16/16, coverage,
                                                                   mutants), placement WNS -3.1 ps, early
@@ -233,5 +243,18 @@ I2     R5 final       ``make ir-report``          1.25 times the workload's powe
 I3     R5 final       ``make ir-report-test``     stops on VSS feed points given as VDD's ("not
                                                   on an M9 strap of VDD") and on a power table
                                                   one instance short (860,454 against 860,455)
+F7     R5, S11        ``check-final``             10 of 10 items pass, as F6
+D5     R5, S11        ``make dft``                scan shift PASS, four-state PASS (RTL and
+                                                  netlist), netlist BIST BIST_FAIL 000 after
+                                                  2,593 cycles, 008 with a stuck bit in
+                                                  u_par1_ram
+I4     R5, S11        ``make ir-report``          as I2: VDD 1.99%, VSS 1.65% at 1.25 times
+                                                  (estimate)
+W4     b8c8782, R5    ``make views check-views    views stage's inputs unchanged, nothing
+                      check-views-test``          written; W2's views pass 34 of 34, the
+                                                  damaged views fail 5 of 16
+W5     b8c8782, R5    the same, views stamp       views written again after S12 (678 s), all
+                      removed                     13 files byte for byte equal to W4's; 34 of
+                                                  34 pass; the damaged views fail 5 of 16
 =====  =============  ==========================  ===========================================
 

@@ -17,62 +17,61 @@ The macro columns carry the reserved M7 bands, drawn in dark red.
 
 ## Status
 
-Run R5 rebuilds the derived outline from RTL commit 6b0b5d5 with the
-flow of commit cb8e18d, by `make signoff` in a clean clone with the
-locked limits beside it. Its whole sign-off in both modes, func and
-shift, is run S7 (`runs/r5-s7-closure.rst`). S7 ends with **SIGNOFF
-FAIL** on `record` alone: 29 checks passed, `lock` and `goals` among
-them, and frozen, antenna, levels and faults are not applicable. The
-failing figure is `excepted_endpoints`, 8,131 against the 8,129 that
-`runs/signoff.csv` recorded from R4, because the RTL change adds two
-register bits under an exception. The release run (`--release`, S8)
-ends the same way. R5 is therefore not signed off and **release 1.0
-is not declared**; R4 (S6, commit d651cb8) stays the last signed-off
-database. The exceptions figures of `runs/signoff.csv` were renewed
-from R5 (`--only exceptions --record`), so the next whole run can judge
-`record` against R5.
+**Release 1.0** is the content of commit b8c8782, built as run R5 (RTL
+commit 6b0b5d5, flow commit cb8e18d) by `make` in a clean clone with
+the locked limits beside it. Its whole sign-off in both modes, func and
+shift, `make signoff` in that clone (run S11), ends with **SIGNOFF
+PASS**: 30 checks passed, `lock`, `goals` and `record` among them
+(`record` 18 of 18 figures compared with `runs/signoff.csv`), and
+frozen, antenna, levels and faults are not applicable. The release run
+`signoff run signoff/cortes_teq.toml --release` (S12) on the same
+database also ends with SIGNOFF PASS. `runs/signoff.csv` was written
+from the same database by the whole run S10 (`--record`). The record
+is `runs/r5-release.rst`; R5's stages are in `runs/r5-s7-closure.rst`.
 
-The project's own checks on R5's final database pass: `check-final` 10
-of 10, scan shift, four-state reset and netlist BIST, the views read
-back (34 of 34) and the IR report.
+The project's own checks in S11 pass on the same database:
+`check-final` 10 of 10, scan shift, four-state reset, netlist BIST and
+the IR report. The views, written again from it by `make views` after the release
+run and byte for byte equal to the earlier ones, pass `make
+check-views` 34 of 34 (run W5).
 
-The targets are listed below with S7's figures on R5 (commit cb8e18d). Figures
-that rest on the SRAM macros' typical-only models are estimates.
+The targets are listed below with S11's figures on R5 (commit b8c8782).
+Figures that rest on the SRAM macros' typical-only models are estimates.
 
 | target | limit | measured (R5) | run | state |
 |---|---|---|---|---|
-| lock, goals, record | pass, with the locked limits beside the clone | lock and goals pass; record fails on `excepted_endpoints` (8,131 against 8,129) | S7 | record missed |
-| setup, routed | slack >= 0 | func +7.9 ps (SS), +272.2 (TT), +405.8 (FF); shift +4,765.6 ps (SS) | S7 | met |
-| hold, routed | slack >= 0 | func +42.1 ps (SS), +27.2 (TT), +13.2 (FF); shift +42.1, +27.2, +12.2 ps | S7 | met |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 0 pins over; worst slew 268.3 ps against 320 ps, worst load 18.5 fF against 23.04 fF | S7 | met |
-| clock pins of gates and macros | at least 10% under their slew limit at SS, no threshold swap on the tree | worst 181.5 ps against 320 ps (43.3% under) at `u_par1_ram`'s clock gate; macro pins at most 30 ps against 227 ps | R5 final | met |
-| routing, DRC (sign-off deck), LVS, placement, macros, grid | no marker, pass | routing 0 markers, 0 opens, 0 shorts; drc 0 judged markers on 98 of 486 windows; lvs, placement, macros, grid pass | S7 | met |
-| clocks, corners, parasitics, sdc, constrained, exceptions | pass | all pass; clk port registers at most 52.2 ps from the mean (FF; limit 58.8) | S7 | met |
-| power at the workload's steady state | computed | 44.46 mW (estimate: stated macro power) | S7 | met |
-| static IR drop | <= 2.4% per rail at peak power (3% at 1.25 times it) | 1.58% VDD, 1.32% VSS; 1.99% and 1.65% at 1.25 times (estimates) | S7, I2 | met |
-| iteration cycles, 32QAM block | <= 25,000 | 22,768 | S7 | met |
-| die area | <= 48,330 um2 | 48,328 um2 (269.244 x 179.496 um) | S7 | met |
-| bench on RTL, gate-level simulation, equivalence, RTL match, structure, crossings | pass | bench 16 of 16 items, gatesim 24 of 24, equiv, rtl, structure, crossings pass | S7 | met |
-| mutants (all modules, control logic) | >= 85% of 30, >= 70% of 20 | 28 of 30 (93.3%), 15 of 20 (75%; 70% on the design's own bench) | S7 | met |
-| coverage, lines and branches | >= 90% | 98.6%, 96.6% | S7 | met |
-| synthesized cells | <= 144,000 | 121,040 (110,456 without buffers and ties) | S7 | met |
-| placed cells (estimate) | about 121,000 | 121,148 | R5 final | met |
-| SLVT share | <= 28% | 21.7% (26,319 of 121,148) | R5 final | met |
-| utilization, routed | 52% | 52.0% | R5 final | met |
-| M7 bands | >= 1/3 of M7 tracks, clear of signal | 35.1% (1,475 of 4,206 tracks), clear on the routed layout | R5 final | met |
-| scan chains, scan shift on the final netlist | 32, <= 500 flops, within 1, all flushed | 32 chains of 410 to 411 flops (13,122), 32 of 32 flushed | R5 final | met |
-| memory BIST on the final netlist | all 12 macros pass over APB | BIST_FAIL 000 after 2,593 cycles; a stuck bit injected in `u_par1_ram` reads 008 | R5 final | met |
-| four-state reset | no control output X | none X on the RTL and the final netlist | R5 final | met |
-| hand-off views read back | LEF pins and edges, Liberty loads, arcs within 1 to 3 ps, stand-alone SDC | 34 of 34 items; arcs within 0.55 ps; port slacks from the view SDC within 0.5 ps | R5 final | met |
-| own checks seen failing on bad inputs | each check | floorplan, DFT, threshold-swap guard, views and IR report each fail on their bad inputs | F3, D2, G2, W3, I3 | met |
+| lock, goals, record | pass, with the locked limits beside the clone | all three pass; record 18 of 18 figures within 2% | S11, S12 | met |
+| setup, routed | slack >= 0 | func +7.9 ps (SS), +272.2 (TT), +357.6 (FF); shift +4,765.6 ps (SS) | S11 | met |
+| hold, routed | slack >= 0 | func +42.1 ps (SS), +27.2 (TT), +13.2 (FF); shift +42.1, +27.2, +12.2 ps | S11 | met |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 0 pins over; worst slew 268.3 ps against 320 ps, worst load 18.5 fF against 23.04 fF | S11 | met |
+| clock pins of gates and macros | at least 10% under their slew limit at SS, no threshold swap on the tree | worst 181.5 ps against 320 ps (43.3% under) at `u_par1_ram`'s clock gate; macro pins at most 30 ps against 227 ps | R5's final clock pin report | met |
+| routing, DRC (sign-off deck), LVS, placement, macros, grid | no marker, pass | routing 0 markers, 0 opens, 0 shorts; drc 0 judged markers on 98 of 486 windows; lvs, placement, macros, grid pass | S11 | met |
+| clocks, corners, parasitics, sdc, constrained, exceptions | pass | all pass; clk port registers at most 52.2 ps from the mean (FF; limit 58.8) | S11 | met |
+| power at the workload's steady state | computed | 44.46 mW (estimate: stated macro power) | S11 | met |
+| static IR drop | <= 2.4% per rail at peak power (3% at 1.25 times it) | 1.58% VDD, 1.32% VSS; 1.99% and 1.65% at 1.25 times (estimates) | S11 | met |
+| iteration cycles, 32QAM block | <= 25,000 | 22,768 | S11 | met |
+| die area | <= 48,330 um2 | 48,328 um2 (269.244 x 179.496 um) | S11 | met |
+| bench on RTL, gate-level simulation, equivalence, RTL match, structure, crossings | pass | bench 16 of 16 items, gatesim 24 of 24, equiv, rtl, structure, crossings pass | S11 | met |
+| mutants (all modules, control logic) | >= 85% of 30, >= 70% of 20 | 28 of 30 (93.3%), 15 of 20 (75%); at the release, on the design's own bench, 28 of 30 and 14 of 20 (70.0%) | S11, S12 | met |
+| coverage, lines and branches | >= 90% | 98.6%, 96.6% | S11 | met |
+| synthesized cells | <= 144,000 | 121,040 (110,456 without buffers and ties) | S11 | met |
+| placed cells (estimate) | about 121,000 | 121,148 | S11 (`check-final`) | met |
+| SLVT share | <= 28% | 21.7% (26,319 of 121,148) | S11 (`check-final`) | met |
+| utilization, routed | 52% | 52.0% | S11 (`check-final`) | met |
+| M7 bands | >= 1/3 of M7 tracks, clear of signal | 35.1% (1,475 of 4,206 tracks), clear on the routed layout | S11 (`check-final`) | met |
+| scan chains, scan shift on the final netlist | 32, <= 500 flops, within 1, all flushed | 32 chains of 410 to 411 flops (13,122), 32 of 32 flushed | S11 (`make dft`) | met |
+| memory BIST on the final netlist | all 12 macros pass over APB | BIST_FAIL 000 after 2,593 cycles; a stuck bit injected in `u_par1_ram` reads 008 | S11 (`make dft`) | met |
+| four-state reset | no control output X | none X on the RTL and the final netlist | S11 (`make dft`) | met |
+| hand-off views read back | LEF pins and edges, Liberty loads, arcs within 1 to 3 ps, stand-alone SDC | 34 of 34 items; arcs within 0.55 ps; port slacks from the view SDC within 0.5 ps | W5 | met |
+| own checks seen failing on bad inputs | each check | floorplan, DFT, threshold-swap guard, views and IR report each fail on their bad inputs | F3, D2, G2, W5, I3 | met |
 
 Open:
 
-- `record` in S7 and S8: the exceptions figures of `runs/signoff.csv` now come from R5, but the other figures are still R4's. A whole run with `--record` on R5, then a whole run that compares, is needed before release 1.0, and R5 replaces R4 only then.
 - The repair stage still misjudges a large new net: it estimated +15.3 ps before its route where its extraction gave -20.2 ps (a 74-load slew buffer on the `fill_pointer` select), and the threshold swap stage made 5 swaps to reach +7.9 ps. None is the aim.
 - The repair route stalled at 336 markers; the `eco-clean` stage clears them by rerouting the nets at the markers (28 minutes on R5).
+- Control mutants at the release are 14 of 20 (70.0%) on the design's own bench, exactly at the bar; the slow_clock run that catches the APB snapshot mutant is an extra bench and does not count there. Mutant 13 (`teq_eq_cand`) needs a memory listing after a block of two or more iterations (`tb/README.rst` section 3).
 - Hold at FF is +12.2 ps (shift) and +13.2 ps (func); a flat top-level timing with a larger hold uncertainty or early derate takes it from these (`doc/integration.rst` section 3.3).
-- Mutant 13 (`teq_eq_cand`) needs a memory listing after a block of two or more iterations; the slow_clock run is an extra bench and does not count at a release (`tb/README.rst` section 3).
+- The sign-off's DRC deck ran on 98 of the die's 486 windows, its default draw; the others were not run.
 - Cells added by the place stage (port buffers, tie cells) have no supply connection until the tree stage's `global_connect`; the placement database is therefore not complete for a grid analysis.
 
 ## Tools
