@@ -85,6 +85,10 @@ CASES = [
     CasePlan("fullk", 505, "32QAM at K = 2048 with one iteration, checking the decoder-side memories afterwards",
              [SetPlan(0, 5, 2048, 64, 26.0, iterations=1)], [BlockPlan(0, 0xF0)], dispersive=4, memory=True,
              note=UNDECODABLE),
+    CasePlan("fullk_iter", 507, "32QAM at K = 2048 with two iterations, checking the decoder-side memories afterwards, "
+             "so that the second equalizer pass's a-priori path shows in them",
+             [SetPlan(0, 5, 2048, 64, 26.0, iterations=2)], [BlockPlan(0, 0xF2)], dispersive=4, memory=True,
+             note=UNDECODABLE),
     CasePlan("mixed", 206, "three blocks of different modulation, K, configuration set and table",
              [SetPlan(1, 4, 640, 0, 13.0), SetPlan(2, 5, 900, 132, 20.0),
               SetPlan(3, 5, 800, 59, 19.0, paired=True)],

@@ -29,6 +29,14 @@ top      = "cortes_teq_tb"
 files    = ["tb/cortes_teq_tb.sv"]
 plusargs = ["+test=slow_clock +period_ns=100"]
 
+# The full-K memory listing after a block of two iterations, so that the
+# equalizer's a-priori path of the second pass shows in the decoder-side
+# memories. An extra bench for the same reason as the slow-clock run.
+[[extra_bench]]
+top      = "cortes_teq_tb"
+files    = ["tb/cortes_teq_tb.sv"]
+plusargs = ["+test=fullk_iter"]
+
 # ------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------

@@ -1056,7 +1056,7 @@ module cortes_teq_tb;
   endtask
 
   // A full-K block, then every listed memory word through MEM_ADDR.
-  task automatic run_fullk();
+  task automatic run_fullk(input string name);
     logic [127:0] got;
     logic [127:0] expected;
     int           macro;
@@ -1064,7 +1064,7 @@ module cortes_teq_tb;
     int           parts;
     int           wrong [16];
     int           listed [16];
-    load_case("fullk", 1'b1);
+    load_case(name, 1'b1);
     start_up();
     configure();
     plan_block(0);
@@ -1099,7 +1099,7 @@ module cortes_teq_tb;
     end
     foreach (listed[m])
       if (listed[m] > 0)
-        $display("fullk: macro %0d, %0d of %0d listed words differ", m, wrong[m], listed[m]);
+        $display("%s: macro %0d, %0d of %0d listed words differ", name, m, wrong[m], listed[m]);
   endtask
 
   // rst_n falls while samples and decoded words both flow and a table write
@@ -1638,7 +1638,8 @@ module cortes_teq_tb;
       "qam32":       run_blocks("qam32");
       "saturate":    run_blocks("saturate");
       "mixed":       run_blocks("mixed");
-      "fullk":       run_fullk();
+      "fullk":       run_fullk("fullk");
+      "fullk_iter":  run_fullk("fullk_iter");
       "reset_core":  run_reset_core();
       "reset_apb":   run_reset_apb();
       "reset_idle":  run_reset_idle();

@@ -231,7 +231,7 @@ def replay(name):
     return decoded, memories
 
 
-@pytest.mark.parametrize("name", ["qam16", "mixed", "fullk"])
+@pytest.mark.parametrize("name", ["qam16", "mixed", "fullk", "fullk_iter"])
 def test_case_files_replay_through_the_model(name):
     decoded, memories = replay(name)
     assert decoded == read_hex(CASE_DIRECTORY / f"{name}.dec.hex")

@@ -28,6 +28,8 @@ frozen, antenna, levels and faults are not applicable. The release run
 database also ends with SIGNOFF PASS. `runs/signoff.csv` was written
 from the same database by the whole run S10 (`--record`). The record
 is `runs/r5-release.rst`; R5's stages are in `runs/r5-s7-closure.rst`.
+Commits after b8c8782 add records and one extra bench run (fullk_iter,
+run M3); the RTL, constraints and flow are unchanged.
 
 The project's own checks in S11 pass on the same database:
 `check-final` 10 of 10, scan shift, four-state reset, netlist BIST and
@@ -52,7 +54,7 @@ Figures that rest on the SRAM macros' typical-only models are estimates.
 | iteration cycles, 32QAM block | <= 25,000 | 22,768 | S11 | met |
 | die area | <= 48,330 um2 | 48,328 um2 (269.244 x 179.496 um) | S11 | met |
 | bench on RTL, gate-level simulation, equivalence, RTL match, structure, crossings | pass | bench 16 of 16 items, gatesim 24 of 24, equiv, rtl, structure, crossings pass | S11 | met |
-| mutants (all modules, control logic) | >= 85% of 30, >= 70% of 20 | 28 of 30 (93.3%), 15 of 20 (75%); at the release, on the design's own bench, 28 of 30 and 14 of 20 (70.0%) | S11, S12 | met |
+| mutants (all modules, control logic) | >= 85% of 30, >= 70% of 20 | 28 of 30 (93.3%), 15 of 20 (75%); at the release, on the design's own bench, 28 of 30 and 14 of 20 (70.0%); 29 of 30 with the fullk_iter run | S11, S12, M3 | met |
 | coverage, lines and branches | >= 90% | 98.6%, 96.6% | S11 | met |
 | synthesized cells | <= 144,000 | 121,040 (110,456 without buffers and ties) | S11 | met |
 | placed cells (estimate) | about 121,000 | 121,148 | S11 (`check-final`) | met |
@@ -69,7 +71,7 @@ Open:
 
 - The repair stage still misjudges a large new net: it estimated +15.3 ps before its route where its extraction gave -20.2 ps (a 74-load slew buffer on the `fill_pointer` select), and the threshold swap stage made 5 swaps to reach +7.9 ps. None is the aim.
 - The repair route stalled at 336 markers; the `eco-clean` stage clears them by rerouting the nets at the markers (28 minutes on R5).
-- Control mutants at the release are 14 of 20 (70.0%) on the design's own bench, exactly at the bar; the slow_clock run that catches the APB snapshot mutant is an extra bench and does not count there. Mutant 13 (`teq_eq_cand`) needs a memory listing after a block of two or more iterations (`tb/README.rst` section 3).
+- Control mutants at the release are 14 of 20 (70.0%) on the design's own bench, exactly at the bar. The slow_clock run (the APB snapshot mutant) and the fullk_iter run (mutant 13 in `teq_eq_cand`, caught since release 1.0 by a memory listing after two iterations, run M3: 29 of 30) are extra benches, since the bench holds at most twelve runs, and do not count at a release (`tb/README.rst` section 3).
 - Hold at FF is +12.2 ps (shift) and +13.2 ps (func); a flat top-level timing with a larger hold uncertainty or early derate takes it from these (`doc/integration.rst` section 3.3).
 - The sign-off's DRC deck ran on 98 of the die's 486 windows, its default draw; the others were not run.
 - Cells added by the place stage (port buffers, tie cells) have no supply connection until the tree stage's `global_connect`; the placement database is therefore not complete for a grid analysis.
