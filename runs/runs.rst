@@ -221,8 +221,8 @@ M2     cb8e18d RTL    mutants with the            control mutants 15 of 20 (14 o
                       slow_clock run              design's own bench); survivor 91, the APB
                                                   snapshot condition, caught at clk 100 ns
 M3     6b0b5d5 RTL,   ``--only lock,design,       all mutants 29 of 30 (28 on the design's own
-       bench after    bench,coverage,mutants``    bench), control 15 of 20; survivor 13 in
-       8f47b27        with the fullk_iter run     ``teq_eq_cand`` caught by the two-iteration
+       bench of       bench,coverage,mutants``    bench), control 15 of 20; survivor 13 in
+       05885ad        with the fullk_iter run     ``teq_eq_cand`` caught by the two-iteration
                                                   memory listing; bench 16 of 16
 T7     R5 final       ``make port-timing``        func: samples +135.0 / +36.9 ps, decoded
                                                   bits +167.2 / +48.5, APB +4,958.2 / +15.5
