@@ -60,6 +60,7 @@ signoff: finish bumps
 	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \
 	$(MAKE) --no-print-directory dft DFT_ODB=$(FLOW_DIR)/8_final.odb DFT_DEPS= || failed="$$failed dft"; \
 	$(MAKE) --no-print-directory ir-report || failed="$$failed ir-report"; \
+	$(MAKE) --no-print-directory check-peaks || failed="$$failed check-peaks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------

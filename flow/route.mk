@@ -11,20 +11,32 @@ PYTHON_EXE  ?= python3
 
 # Results repeat exactly only at a fixed thread count, so each stage from
 # the tree on has its own: 6 for the tree and the global route, 14 for
-# the detailed routes (route, eco), which run alone since they take
-# about 45 GB, and 8 for the shift repair and the finish.
+# the detailed routes (route, eco, eco-clean) and 8 for the shift repair
+# and the finish.
 CTS_CORES   ?= 6
 DR_CORES    ?= 14
 ROUTE_CORES ?= 8
+
+# The router keeps each worker's data until its checkerboard batch of
+# workers (a quarter of the die) has ended, and glibc's heap keeps the
+# freed pages, so the route stage grew to 44.9 GB. With jemalloc they go
+# back to the system after each batch, and the first half of the route
+# peaked at 33.5 GiB (run Q4). The thread count has no effect on it.
+JEMALLOC    ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+DR_ENV       = LD_PRELOAD=$(if $(wildcard $(JEMALLOC)),$(JEMALLOC),$(error $(JEMALLOC) not found: install libjemalloc2))
 
 # How much earlier than its budget a scan input may come when the tree
 # and global-route stages and eco repair its hold (ps); see cts.tcl.
 SCAN_EARLY  ?= 40
 
-# $(1) is the thread count.
-route_openroad = SCAN_EARLY=$(SCAN_EARLY) SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACROS_SDC_FILE=$(SHIFT_MACROS_SDC) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
-  FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(1) \
-  openroad -no_init -no_splash -threads $(1) -exit
+# $(1) is the thread count. route_held runs a stage script under
+# held_route.py, which routes a few nets with every other wire held, and
+# $(2) names the stage's log, which it reads for the router's errors.
+route_env = SCAN_EARLY=$(SCAN_EARLY) SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACROS_SDC_FILE=$(SHIFT_MACROS_SDC) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
+  FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(1)
+route_openroad = $(route_env) openroad -no_init -no_splash -threads $(1) -exit
+route_held = $(route_env) STAGE_LOG=$(FLOW_DIR)/logs/$(2).log $(DR_ENV) \
+  openroad -python -no_splash -threads $(1) flow/scripts/held_route.py
 
 .PHONY: cts grt route eco-shift eco eco-clean eco-vt finish views check-views check-views-test check-final eco-vt-guard-test
 
@@ -39,8 +51,8 @@ grt: cts
 	@cat $(FLOW_DIR)/reports/7_grt_repair_summary.txt
 
 route: grt
-	$(call stage,route,$(STAMPS)/grt flow/scripts/route.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES),$(FLOW_DIR)/7_route.odb,\
-	  $(call route_openroad,$(DR_CORES)) flow/scripts/route.tcl)
+	$(call stage,route,$(STAMPS)/grt flow/scripts/route.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC),$(FLOW_DIR)/7_route.odb,\
+	  $(DR_ENV) $(call route_openroad,$(DR_CORES)) flow/scripts/route.tcl)
 	@cat $(FLOW_DIR)/reports/7_route_summary.txt
 
 # Repair on the routed wires, in two stamped stages: hold in scan shift
@@ -59,9 +71,9 @@ eco-shift: route
 	@head -2 $(FLOW_DIR)/reports/7_eco_shift_hold_after.txt
 
 eco: eco-shift
-	$(call stage,eco,$(STAMPS)/eco-shift flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/spef_drop_nets.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(ECO_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(FLOW_DIR)/7_eco.odb,\
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_EARLY=$(ECO_SCAN_EARLY) ECO_LOG=$(FLOW_DIR)/logs/eco.log \
-	  $(call route_openroad,$(DR_CORES)) flow/scripts/eco.tcl)
+	$(call stage,eco,$(STAMPS)/eco-shift flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/held_route.py flow/scripts/spef_drop_nets.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(ECO_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(FLOW_DIR)/7_eco.odb,\
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_EARLY=$(ECO_SCAN_EARLY) \
+	  $(call route_held,$(DR_CORES),eco) flow/scripts/eco.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_summary.txt
 
 # Threshold swaps on the repaired block (eco_vt.tcl): cells of the
@@ -74,8 +86,8 @@ VT_HOLD_MARGIN  ?= 5
 # Nets at markers left by the repair route lose their wires and are
 # routed again (eco_clean.tcl); eco-vt reads 7_eco_clean.odb.
 eco-clean: eco
-	$(call stage,eco-clean,$(STAMPS)/eco flow/scripts/eco_clean.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES),$(FLOW_DIR)/7_eco_clean.odb,\
-	  $(call route_openroad,$(DR_CORES)) flow/scripts/eco_clean.tcl)
+	$(call stage,eco-clean,$(STAMPS)/eco flow/scripts/eco_clean.tcl flow/scripts/held_route.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC),$(FLOW_DIR)/7_eco_clean.odb,\
+	  $(call route_held,$(DR_CORES),eco-clean) flow/scripts/eco_clean.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_clean_summary.txt
 
 eco-vt: eco-clean
@@ -185,3 +197,22 @@ ir-report-test: finish bumps
 port-timing: finish
 	PORT_MODE=func PORT_SDC="$(SDC)" $(call route_openroad,4) flow/scripts/port_timing.tcl
 	PORT_MODE=shift PORT_SDC="$(SHIFT_SDC) $(SHIFT_MACROS_SDC)" $(call route_openroad,4) flow/scripts/port_timing.tcl
+
+# ------------------------------------------------------------------------
+# Peak memory
+# ------------------------------------------------------------------------
+
+# Every stage to GDS stays within three quarters of the machine's 48 GiB.
+PEAK_LIMIT_KB ?= 37748736
+PEAK_STAGES    = synth floorplan pdn bumps scan place cts grt route eco-shift eco eco-clean eco-vt finish
+
+.PHONY: check-peaks check-peaks-test
+
+check-peaks: finish
+	python3 flow/scripts/check_peaks.py $(FLOW_DIR)/logs $(PEAK_LIMIT_KB) $(PEAK_STAGES)
+
+# The check must fail on a limit that every stage exceeds, and on a
+# stage that left no record.
+check-peaks-test: finish
+	! python3 flow/scripts/check_peaks.py $(FLOW_DIR)/logs 1000 $(PEAK_STAGES)
+	! python3 flow/scripts/check_peaks.py $(FLOW_DIR)/logs $(PEAK_LIMIT_KB) $(PEAK_STAGES) no-such-stage

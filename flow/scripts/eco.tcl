@@ -4,6 +4,8 @@
 # route of every net that this stage or eco_shift.tcl changed
 # ------------------------------------------------------------------------
 #
+# Sourced by held_route.py, which calls the procs at the end.
+#
 # The routed database keeps its placement and wires. New and resized
 # cells are legalized with every other cell locked, and only the nets
 # whose pins changed, or whose cells moved, lose their wires and are
@@ -183,78 +185,51 @@ global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.
 # Detailed route of the touched nets
 # ------------------------------------------------------------------------
 
-# On a routed block the router can stop at DRT-1231, a pin with no
-# access point, on a net that this stage did not touch. The pin's net
-# then loses its wires as well, and the route starts again; the
-# router writes nothing to the database before it ends. The pin's name
-# is read from this stage's log.
-proc unrouted_pins {log} {
-  set text [read [set in [open $log]]]
-  close $in
-  set pins {}
-  foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-# With no net to route again, the routed wires stand as they are.
+# held_route.py routes the touched nets with every other wire held. With
+# no net to route again, the routed wires stand as they are.
 file delete -force $reports/7_eco_drc.rpt
-set seen {}
-for {set attempt 1} {[llength $touched] > 0} {incr attempt} {
-  if {![catch {detailed_route \
-                 -output_drc $reports/7_eco_drc.rpt \
-                 -droute_end_iter 64 \
-                 -drc_report_iter_step 5 \
-                 -verbose 1} message]} {
-    break
+
+proc prepare_route {round} {
+  if {$round > 1} {
+    return {}
   }
-  set pins {}
-  foreach pin [unrouted_pins $::env(ECO_LOG)] {
-    if {$pin ni $seen} {
-      lappend pins $pin
-    }
-  }
-  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 4} {
-    error "eco: detailed route stopped: $message"
-  }
-  foreach pin $pins {
-    lappend seen $pin
-    set split [string last / $pin]
-    set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no cell for the pin $pin"
-    }
-    # Every net of the pin's cell is routed again.
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: $pin has no access point; the nets of its cell are routed again"
-  }
+  return [lmap net $::touched {$net getName}]
 }
 
-check_antennas -report_file $reports/7_eco_antennas.txt
-write_db $flow_dir/7_eco.odb
+proc route_report {round} {
+  return $::reports/7_eco_drc.rpt
+}
+
+proc route_iterations {} {
+  return 64
+}
+
+proc after_route {round report} {
+  return 0
+}
 
 # ------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------
 
-set drc_count 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-  set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/7_eco_drc.rpt]]
-}
+proc finish_stage {} {
+  check_antennas -report_file $::reports/7_eco_antennas.txt
+  write_db $::flow_dir/7_eco.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/7_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/7_eco.spef
+  set drc_count 0
+  if {[file exists $::reports/7_eco_drc.rpt]} {
+    set drc_count [regexp -all -line {^\s*violation type} [exec cat $::reports/7_eco_drc.rpt]]
+  }
+
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::flow_dir/7_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::flow_dir/7_eco.spef
+  }
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > $::reports/7_eco_paths.txt
+  hold_report $::reports/7_eco_hold_paths.txt
+  report_check_types -max_slew -max_capacitance -violators > $::reports/7_eco_electrical.txt
+  write_summary $::reports/7_eco_summary.txt \
+    [list "DRC markers" $drc_count "ECO cells" $::changed "ECO nets" [llength $::touched]]
 }
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
-  > $reports/7_eco_paths.txt
-hold_report $reports/7_eco_hold_paths.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_electrical.txt
-write_summary $reports/7_eco_summary.txt \
-  [list "DRC markers" $drc_count "ECO cells" $changed "ECO nets" [llength $touched]]

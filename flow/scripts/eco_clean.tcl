@@ -2,6 +2,8 @@
 # eco_clean.tcl
 # Route again the nets at the repair route's markers
 # ------------------------------------------------------------------------
+#
+# Sourced by held_route.py, which calls the procs at the end.
 
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/summary.tcl
@@ -53,19 +55,23 @@ proc find_net {name} {
 # old wires (336 on R5, unchanged from its third iteration to its 64th),
 # because it reroutes only the nets that the repair touched. Every net at
 # a marker, old or new, loses its wires and gets a new global route, and
-# the route runs again, up to three rounds.
-set report  $reports/7_eco_drc.rpt
-set markers [marker_count $report]
+# held_route.py routes them again with every other wire held, up to three
+# rounds.
+set clean_report $reports/7_eco_drc.rpt
+set markers [marker_count $clean_report]
+set rounds  0
 puts "eco_clean: $markers markers after the repair route"
-set round 0
-while {$markers > 0 && $round < 3} {
-  incr round
-  set names [marker_nets $report]
+
+proc prepare_route {round} {
+  if {$::markers == 0 || $round > 3} {
+    return {}
+  }
+  set names [marker_nets $::clean_report]
   if {![llength $names]} {
-    error "eco_clean: $markers markers but no net named in $report"
+    error "eco_clean: $::markers markers but no net named in $::clean_report"
   }
   global_route -start_incremental
-  set count 0
+  set routed {}
   foreach name $names {
     set net [find_net $name]
     if {$net eq "NULL"} {
@@ -82,23 +88,42 @@ while {$markers > 0 && $round < 3} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr count
+    lappend routed [$net getName]
   }
-  global_route -end_incremental -congestion_report_file $reports/7_eco_clean_congestion.rpt
-  set report $reports/7_eco_clean_drc_$round.rpt
-  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
-  set markers [marker_count $report]
-  puts "eco_clean: round $round, $count nets routed again, $markers markers"
+  global_route -end_incremental -congestion_report_file $::reports/7_eco_clean_congestion.rpt
+  return $routed
 }
 
-write_db $flow_dir/7_eco_clean.odb
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/7_eco_clean.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/7_eco_clean.spef
+proc route_report {round} {
+  return $::reports/7_eco_clean_drc_$round.rpt
 }
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
-  > $reports/7_eco_clean_paths.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/7_eco_clean_hold_paths.txt
-write_summary $reports/7_eco_clean_summary.txt [list "DRC markers" $markers "rounds" $round]
+
+proc route_iterations {} {
+  return 20
+}
+
+proc after_route {round report} {
+  set ::clean_report $report
+  set ::markers [marker_count $report]
+  set ::rounds  $round
+  puts "eco_clean: round $round, $::markers markers"
+  return [expr {$::markers > 0 && $round < 3}]
+}
+
+# ------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------
+
+proc finish_stage {} {
+  write_db $::flow_dir/7_eco_clean.odb
+
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::flow_dir/7_eco_clean.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::flow_dir/7_eco_clean.spef
+  }
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > $::reports/7_eco_clean_paths.txt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $::reports/7_eco_clean_hold_paths.txt
+  write_summary $::reports/7_eco_clean_summary.txt [list "DRC markers" $::markers "rounds" $::rounds]
+}

@@ -1,0 +1,206 @@
+# ------------------------------------------------------------------------
+# held_route.py
+# Detailed route of a few nets with every other wire held
+# ------------------------------------------------------------------------
+#
+# Run as: openroad -python -threads N held_route.py STAGE.tcl
+#
+# STAGE.tcl is sourced first and defines three procs:
+#   prepare_route ROUND  returns the nets to route in that round (their
+#                        wires already removed); an empty list ends
+#   after_route ROUND REPORT  returns 1 when another round is wanted
+#   finish_stage         writes the stage's database and reports
+#
+# On a routed block the router otherwise takes every net of the die into
+# its workers, which needed 47 GB in the repair route of R5. Each net
+# that keeps its wires is made special here, with its shapes copied into
+# special wires, so that the router sees it as a fixed shape: it neither
+# reroutes it nor needs access points for its pins. The copies and the
+# special flag are removed after the route, and the held wires are
+# compared with their state before.
+
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+stage_script = sys.argv[1]
+stage_log = os.environ.get("STAGE_LOG", "")
+
+tech = Tech()
+design = Design(tech)
+
+
+# evalTclString returns a failed command's message as its result, with no
+# exception, so every command runs under catch and its status is read.
+design.evalTclString("proc held_eval {script} {set ::held_status [catch {uplevel #0 $script} result]; return $result}")
+
+
+def tcl(command):
+    result = design.evalTclString(f"held_eval {{{command}}}")
+    if design.evalTclString("set ::held_status") != "0":
+        raise RuntimeError(result)
+    return result
+
+
+def tcl_list(command):
+    text = tcl(f"join [{command}] \\n")
+    return [name for name in text.split("\n") if name]
+
+
+def wire_shapes(wire):
+    itr = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    itr.begin(wire)
+    shapes = []
+    while itr.getNextPath(path):
+        while itr.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                shapes.append((via, path_shape.point.getX(), path_shape.point.getY()))
+            else:
+                shapes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return shapes
+
+
+def shape_key(shape):
+    return (shape[0].getName(),) + tuple(shape[1:])
+
+
+# ------------------------------------------------------------------------
+# Hold and release
+# ------------------------------------------------------------------------
+
+def signal_nets(block):
+    return [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")]
+
+
+def hold_nets(block, route_names):
+    held = []
+    boxes = 0
+    vias = 0
+    for net in signal_nets(block):
+        if net.isSpecial():
+            raise RuntimeError(f"held_route: signal net {net.getName()} is already special")
+        wire = net.getWire()
+        if wire is None or net.getName() in route_names:
+            continue
+        shapes = wire_shapes(wire)
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for shape in shapes:
+            if len(shape) == 3:
+                via, x, y = shape
+                odb.dbSBox_create(swire, via, x, y, "COREWIRE")
+                vias += 1
+                continue
+            layer, x1, y1, x2, y2 = shape
+            # The router reads a special box as a centre line and a width,
+            # so each box is made even across its width; it grows by at
+            # most one unit, which only adds spacing around it.
+            if x2 - x1 >= y2 - y1:
+                direction = odb.dbSBox.HORIZONTAL
+                y2 += (y2 - y1) % 2
+            else:
+                direction = odb.dbSBox.VERTICAL
+                x2 += (x2 - x1) % 2
+            odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "COREWIRE", direction)
+            boxes += 1
+        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                   guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
+        net.clearGuides()
+        net.setSpecial()
+        held.append((net, swire, guides, sorted(shape_key(shape) for shape in shapes)))
+    print(f"held_route: {len(held)} nets held ({boxes} boxes, {vias} vias)")
+    sys.stdout.flush()
+    return held
+
+
+def release_nets(held):
+    changed = []
+    for net, swire, guides, before in held:
+        odb.dbSWire_destroy(swire)
+        net.clearSpecial()
+        for layer, via_layer, box, congested, to_term, jumper in guides:
+            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide.setIsConnectedToTerm(to_term)
+            guide.setIsJumper(jumper)
+        wire = net.getWire()
+        after = sorted(shape_key(shape) for shape in wire_shapes(wire)) if wire is not None else []
+        if after != before:
+            changed.append(net.getName())
+    if changed:
+        raise RuntimeError(f"held_route: {len(changed)} held nets changed their wires: {changed[:5]}")
+    print(f"held_route: {len(held)} held nets released, wires unchanged")
+    sys.stdout.flush()
+
+
+# ------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------
+
+def unrouted_pins():
+    if not stage_log or not os.path.exists(stage_log):
+        return []
+    text = open(stage_log).read()
+    return sorted(set(re.findall(r"Pin (\S+) does not have access point", text)))
+
+
+def route(block, names, report, iterations):
+    # The router can stop at DRT-1231, a pin with no access point, when a
+    # new cell abuts its neighbour. Every net of that pin's cell is then
+    # routed as well, and the route starts again.
+    seen = set()
+    for attempt in range(1, 5):
+        held = hold_nets(block, names)
+        try:
+            tcl(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
+            release_nets(held)
+            return names
+        except Exception as error:
+            message = str(error)
+            release_nets(held)
+            pins = [pin for pin in unrouted_pins() if pin not in seen]
+            if "DRT-1231" not in message and not pins:
+                raise
+            if not pins or attempt == 4:
+                raise RuntimeError(f"held_route: detailed route stopped: {message}")
+        for pin in pins:
+            seen.add(pin)
+            inst = block.findInst(pin[:pin.rindex("/")].replace("\\", ""))
+            if inst is None:
+                inst = block.findInst(pin[:pin.rindex("/")])
+            if inst is None:
+                raise RuntimeError(f"held_route: no cell for the pin {pin}")
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or net.getSigType() in ("POWER", "GROUND"):
+                    continue
+                if net.getWire() is not None:
+                    odb.dbWire_destroy(net.getWire())
+                names.add(net.getName())
+            print(f"held_route: {pin} has no access point; the nets of its cell are routed again")
+
+
+# ------------------------------------------------------------------------
+# Stage
+# ------------------------------------------------------------------------
+
+tcl(f"source {stage_script}")
+block = design.getBlock()
+round_number = 1
+while True:
+    names = set(tcl_list(f"prepare_route {round_number}"))
+    if not names:
+        break
+    report = tcl(f"route_report {round_number}")
+    iterations = tcl("route_iterations")
+    print(f"held_route: round {round_number}, {len(names)} nets to route")
+    route(block, names, report, iterations)
+    if tcl(f"after_route {round_number} {report}") != "1":
+        break
+    round_number += 1
+tcl("finish_stage")
