@@ -200,8 +200,11 @@ proc route_report {round} {
   return $::reports/7_eco_drc.rpt
 }
 
+# From its third iteration on, R5's repair route kept the same few
+# markers to its 64th. eco_clean.tcl routes their nets again, so twenty
+# iterations serve here.
 proc route_iterations {} {
-  return 64
+  return 20
 }
 
 proc after_route {round report} {

@@ -71,6 +71,27 @@ def shape_key(shape):
     return (shape[0].getName(),) + tuple(shape[1:])
 
 
+# A guide's box comes back as a Rect that SWIG cannot free, and each one
+# prints a line on stderr when it goes, so those lines are dropped.
+null_output = os.open(os.devnull, os.O_WRONLY)
+
+
+def guide_data(net):
+    saved = os.dup(2)
+    os.dup2(null_output, 2)
+    try:
+        data = []
+        for guide in net.getGuides():
+            box = guide.getBox()
+            data.append((guide.getLayer(), guide.getViaLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()),
+                         guide.isCongested(), guide.isConnectedToTerm(), guide.isJumper()))
+            del box
+    finally:
+        os.dup2(saved, 2)
+        os.close(saved)
+    return data
+
+
 # ------------------------------------------------------------------------
 # Hold and release
 # ------------------------------------------------------------------------
@@ -109,38 +130,65 @@ def hold_nets(block, route_names):
                 x2 += (x2 - x1) % 2
             odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "COREWIRE", direction)
             boxes += 1
-        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
-                   guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
+        guides = guide_data(net)
         net.clearGuides()
+        wire.detach()
         net.setSpecial()
-        held.append((net, swire, guides, sorted(shape_key(shape) for shape in shapes)))
+        held.append((net, swire, guides, wire, sorted(shape_key(shape) for shape in shapes)))
     print(f"held_route: {len(held)} nets held ({boxes} boxes, {vias} vias)")
     sys.stdout.flush()
     return held
 
 
+# The held wires stay detached from their nets during the route. A wire
+# that the router wrote for a held net is replaced by the held one.
 def release_nets(held):
+    written = 0
     changed = []
-    for net, swire, guides, before in held:
+    for net, swire, guides, wire, before in held:
         odb.dbSWire_destroy(swire)
         net.clearSpecial()
+        if net.getWire() is not None:
+            written += 1
+        wire.attach(net)
         for layer, via_layer, box, congested, to_term, jumper in guides:
-            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide = odb.dbGuide_create(net, layer, via_layer, odb.Rect(*box), congested)
             guide.setIsConnectedToTerm(to_term)
             guide.setIsJumper(jumper)
-        wire = net.getWire()
-        after = sorted(shape_key(shape) for shape in wire_shapes(wire)) if wire is not None else []
-        if after != before:
+        if sorted(shape_key(shape) for shape in wire_shapes(net.getWire())) != before:
             changed.append(net.getName())
     if changed:
         raise RuntimeError(f"held_route: {len(changed)} held nets changed their wires: {changed[:5]}")
-    print(f"held_route: {len(held)} held nets released, wires unchanged")
+    print(f"held_route: {len(held)} held nets released with their wires, {written} wires written by the router replaced")
     sys.stdout.flush()
 
 
 # ------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------
+
+# The database keeps the route stage's access points, while resized and
+# new cells have none. With held nets, the router then wrote the new
+# points back through stale ones and crashed at its end (signal 11 in
+# dbITerm::setAccessPoint). Every cell's pin access is cleared, so that
+# the router finds it again for all, as on a placed block.
+def clear_pin_access(block):
+    masters = {}
+    slots = 0
+    for inst in block.getInsts():
+        masters[inst.getMaster().getName()] = inst.getMaster()
+        slots = max(slots, inst.getPinAccessIdx() + 1)
+        inst.setPinAccessIdx(-1)
+    for master in masters.values():
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                for slot in range(slots):
+                    mpin.clearPinAccess(slot)
+    points = list(block.getAccessPoints())
+    for point in points:
+        odb.dbAccessPoint_destroy(point)
+    print(f"held_route: pin access cleared ({len(masters)} masters, {slots} slots, {len(points)} port points)")
+
 
 def unrouted_pins():
     if not stage_log or not os.path.exists(stage_log):
@@ -155,6 +203,7 @@ def route(block, names, report, iterations):
     # routed as well, and the route starts again.
     seen = set()
     for attempt in range(1, 5):
+        clear_pin_access(block)
         held = hold_nets(block, names)
         try:
             tcl(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
