@@ -21,7 +21,10 @@ ROUTE_CORES ?= 8
 # workers (a quarter of the die) has ended, and glibc's heap keeps the
 # freed pages, so the route stage grew to 44.9 GB. With jemalloc they go
 # back to the system after each batch, and the first half of the route
-# peaked at 33.5 GiB (run Q4). The thread count has no effect on it.
+# peaked at 33.5 GiB (run Q4), but the whole stage at 36.3 GiB or more
+# (R6, killed at 90% of its first iteration). The route stage also takes
+# the grid above M7 out of the router's view (upper_grid.tcl). The
+# thread count has no effect on the peak.
 JEMALLOC    ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 DR_ENV       = LD_PRELOAD=$(if $(wildcard $(JEMALLOC)),$(JEMALLOC),$(error $(JEMALLOC) not found: install libjemalloc2))
 
@@ -51,7 +54,7 @@ grt: cts
 	@cat $(FLOW_DIR)/reports/7_grt_repair_summary.txt
 
 route: grt
-	$(call stage,route,$(STAMPS)/grt flow/scripts/route.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC),$(FLOW_DIR)/7_route.odb,\
+	$(call stage,route,$(STAMPS)/grt flow/scripts/route.tcl flow/scripts/upper_grid.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC),$(FLOW_DIR)/7_route.odb,\
 	  $(DR_ENV) $(call route_openroad,$(DR_CORES)) flow/scripts/route.tcl)
 	@cat $(FLOW_DIR)/reports/7_route_summary.txt
 

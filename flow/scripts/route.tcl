@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/upper_grid.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
@@ -26,11 +27,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ASAP7's technology LEF has no antenna rules, so the check below is
 # the only antenna step.
 # The layers come from set_routing_layers above.
+take_upper_grid [ord::get_db_block]
 detailed_route \
   -output_drc $reports/7_route_drc.rpt \
   -droute_end_iter 64 \
   -drc_report_iter_step 5 \
   -verbose 1
+put_back_upper_grid [ord::get_db_block]
 
 check_antennas -report_file $reports/7_route_antennas.txt
 write_db $flow_dir/7_route.odb
