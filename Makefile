@@ -15,10 +15,11 @@ SIGNOFF_ARGS ?=
 
 include flow/flow.mk
 include flow/route.mk
+include flow/rm11.mk
 include tests/dft/dft.mk
 include ci.mk
 
-.PHONY: all cases model-test unit bench function early signoff picture picture-final clean
+.PHONY: all cases model-test model-bler unit unit-rm11 bench function early signoff picture picture-final clean
 
 all: signoff views check-floorplan ir-estimate picture picture-final
 
@@ -32,9 +33,18 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
+# Block error rate of both rate matchings, about 21 minutes on three
+# processes, outside CI
+model-bler:
+	$(PYTHON) model/rate_matching_bler.py
+
 unit:
 	$(PYTHON) tests/unit/decoder/run.py
 	$(PYTHON) tests/unit/equalizer/run.py
+
+# The changed rate-matching units of release 1.1, on the patched copy
+unit-rm11: $(RM11_SRC_DEPS)
+	$(PYTHON) tests/unit/rate_matching/run.py --rtl $(RM11_SRC)/rtl --build build/rate_matching
 
 # ------------------------------------------------------------------------
 # Sign-off

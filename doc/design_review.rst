@@ -74,12 +74,16 @@ R15    moderate  the plan misquoted the size bar                          the co
 =====  ========  =======================================================  ==============================================  ===================================  ========
 
 Note 1. Under the channel interleaver of the specification (section 6),
-the bits of one symbol lie 212 transmitted positions apart, and each of
-the three decoder input memories takes a contiguous range of about
-``N / 3`` transmitted positions (619 for 16QAM). Four bits of one 16QAM
-symbol span 636 positions, so at most three of them reach one memory.
-The minimum step of 8 cycles is kept regardless, and the worst case that
-the mapping allows is exercised instead of the one in the finding.
+the bits of one symbol lie 212 transmitted positions apart, so the four
+bits of a 16QAM symbol span 636 positions. Under release 1.0's rate
+matching each of the three decoder input memories takes a contiguous
+range of about ``N / 3`` transmitted positions (619 for 16QAM), so at
+most three of them reach one memory. The minimum step of 8 cycles is
+kept regardless, and the worst case that the mapping allows is
+exercised instead of the one in the finding. Under release 1.1's rate
+matching ``u_sys_ram`` takes the first ``K`` transmitted positions, so
+from ``K`` = 637 all four bits of a symbol can reach it, which is the
+finding's case, and the 8-cycle minimum is what holds it there.
 
 3 Cases from the second reading
 ===============================
@@ -132,9 +136,10 @@ V4     serious   closure was shown in a clone with no lock beside it,     the wh
 V5     moderate  the hand-off SDC sourced the sign-off's procedures,      the views' SDC is written with the arrival      ``make check-views`` and its         pass W2
                  and the floorplan and integration documents cited        references resolved; the documents follow the   damaged-view test
                  earlier runs                                             release run
-V6     moderate  a 32QAM block at K = 2,048 never decodes, because the    none in release 1.0; the limit is stated in     specification section 6              stated
-                 rate matching punctures the systematic stream like the   the specification
-                 parity streams
+V6     moderate  a 32QAM block at K = 2,048 never decodes, because the    release 1.1 sends every systematic bit first    bench run ``k2048`` on the 1.1 RTL   open
+                 rate matching punctures the systematic stream like the   and punctures only the parity and tail          and the ECO netlist;
+                 parity streams                                           positions (specification section 6, findings    ``make model-bler``
+                                                                          E1 to E3 in section 5)
 =====  ========  =======================================================  ==============================================  ===================================  ========
 
 V2 stays a miss. The slot registers took placement setup from -3.1 ps
@@ -146,5 +151,56 @@ failed ``record`` alone, on the exceptions figure that the RTL change
 moved, and after S10 wrote R5's figures into ``runs/signoff.csv`` the
 whole ``make signoff`` in the clean clone (S11) and the release run
 (S12) ended with SIGNOFF PASS, ``lock``, ``goals`` and ``record``
-passing (``runs/r5-release.rst``). "stated"
-means that the limit is written into the specification and not fixed.
+passing (``runs/r5-release.rst``).
+
+V6 is taken up by release 1.1. In the model every 32QAM block at
+``K`` = 2,048 whose bursts have h0 alone decodes at 22 dB, where
+release 1.0's mapping decodes none, but over the workload's channel the
+block error rate is 61.0% against the 10% target, so the target stands
+in ``signoff/pending`` (specification section 6.1). The bench run
+``k2048`` is made in the ECO's sign-off.
+
+5 Findings on the release 1.1 change
+====================================
+
+The plan of release 1.1, systematic-first rate matching made as a
+functional ECO on release 1.0's final database, was read against the
+specification's rate matching and schedules and the two units that
+compute ``m(j)``. Over every accepted ``K`` in both modulations, each
+sent position was distinct and in range, ``j_p1`` was ``K``, and the
+demapper and the a-priori writer agreed wherever the step fitted the
+field. The findings and their coverage are listed below.
+
+=====  ========  =======================================================  ==============================================  ======================================  ========
+no.    severity  failing case                                             fix                                             covered by                              status
+=====  ========  =======================================================  ==============================================  ======================================  ========
+E1     serious   16QAM at K = 1,800: the step of 16,512 at F = 8 wrapped  the step saturates at 16,383 in the             model check                             open
+                 in the 14-bit rate field to 128, so j = 1,800 and 1,801  specification, the model and the software; a    ``tests/model/test_rate_matching.py``
+                 both carried z(0) and the a-priori writer wrote one of   saturated step stays at least 256 and below     over every accepted K; bench runs
+                 HI1's 28 values; from K = 1,801 the wrapped step no      the quotient, so positions stay distinct and    ``k1800`` and ``k1855``, memories
+                 longer matched the model                                 in range                                        against the model
+E2     serious   the ECO's sign-off judged release 1.0's function:        the ECO's sign-off configuration has its own    the ECO sign-off's ``bench``,           open
+                 fullk's step of 10,868 read at F = 8 gives m = 6,293 at  design file with the patched copy's RTL,        ``gatesim``, ``equiv`` and ``rtl`` on
+                 j = 2,148, past 3K + 11 = 6,155, so the demapper         testbench and ``tests/cases/rm11/``, and the    the 1.1 cases; release 1.0's sign-off
+                 overwrote tail register 5, and ``rtl`` failed at j =     testbench takes its case folder from            on its own
+                 2,048 (m = 1,933 in 1.0 against 2,048)                   ``+cases=DIR``
+E3     moderate  ``[frozen]`` placement failed on resized cells: with     resized or moved cells are listed under         the ECO sign-off's ``frozen`` check     open
+                 the other cells locked, detailed placement still moves   ``except`` with their reason, or repair is
+                 them, the driver of ``cfg_k`` being a likely case, as    held to new cells and buffers; the stage
+                 its fan-out grows with the j < K test, the per-block     reports the cells it moved
+                 constant and the writer's start
+=====  ========  =======================================================  ==============================================  ======================================  ========
+
+E1's model check passes on every accepted ``K`` of both modulations and
+both releases, and fails on the wrapped step, with 28 repeated mother
+positions at ``K`` = 1,800 and the writer reaching 1,801 of 1,856
+transmitted bits. Its bench runs, like the covering runs of E2 and E3,
+are made in the ECO's sign-off and stay open until it has run.
+
+Three lesser points were taken into the plan. The low product bits and
+the flops of the demapper's first stage, likely swept in release 1.0,
+return with F = 8 and count in the ECO's cells, scan and timing. The
+writer and the memory select compare with 0, ``K`` and ``2 K`` instead
+of adding ``K`` in front of a wide enable. The block error rate over
+200 blocks is a figure of the model's script, not a sign-off goal,
+because it takes about 18 million cycles.

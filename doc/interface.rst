@@ -128,10 +128,10 @@ address   name         type  fields
 0x100     SET0_CTRL    RW    0 valid, 1 table loaded, 3:2 outer iterations - 1,
                              7:4 dshift
 0x104     SET0_CODE    RW    11:0 K, 23:16 table base word
-0x108     SET0_RATE    RW    13:0 rm_step
-0x10C     SET0_JP1     RW    11:0 j_p1
-0x110     SET0_JP2     RW    11:0 j_p2
-0x114     SET0_JTAIL   RW    11:0 j_tail
+0x108     SET0_RATE    RW    13:0 rm_step, the parity step with 8 fraction bits
+0x10C     SET0_JP1     RW    11:0 j_p1, the first parity bit
+0x110     SET0_JP2     RW    11:0 j_p2, the first bit of the second parity stream
+0x114     SET0_JTAIL   RW    11:0 j_tail, the first tail bit
 0x120     SET1_*       RW    as set 0, at 0x120 to 0x134
 0x140     SET2_*       RW    as set 0, at 0x140 to 0x154
 0x160     SET3_*       RW    as set 0, at 0x160 to 0x174
@@ -139,9 +139,21 @@ address   name         type  fields
 
 All fields reset to 0 on presetn, except SETn_CTRL bits 3:2, which reset
 to 3 (four iterations). A set is used with one modulation, which sets
-``N`` for ``rm_step`` and the ``j`` fields (specification, section 6).
-K must lie between 40 and 2,048, and the table region (base and
+``N`` for ``rm_step`` and the ``j`` fields. Software computes the four
+fields from ``K`` and ``N`` by the formulas of the specification,
+section 6. Transmitted bits below ``j_p1`` (``K``, or ``N`` where ``K``
+is larger) are the systematic bits, and ``rm_step`` spaces the parity
+and tail positions sent after them. ``rm_step`` is saturated at 16,383,
+so the field never wraps (for 16QAM with ``K`` from 1,800 to 1,855 the
+unsaturated value is larger).
+K must lie in the accepted range of its modulation, 615 to 2,048 for
+16QAM and 770 to 2,048 for 32QAM, and the table region (base and
 ``ceil(K / 11)`` words) must lie inside the 256 words.
+
+Release 1.0 reads the same fields with its own mapping, in which
+``rm_step`` is ``floor(4096 (3 K + 12) / N)`` with 12 fraction bits
+over all mother positions (specification, section 6), so a set computed
+for one release is wrong for the other.
 
 5 Macro numbers
 ===============

@@ -320,12 +320,86 @@ The mother code has ``M = 3 K + 12`` positions: ``x(k)`` at ``m = k``,
 ``3 K + t`` in the order x(K), z(K), x(K+1), z(K+1), x(K+2), z(K+2),
 x'(K), z'(K), x'(K+1), z'(K+1), x'(K+2), z'(K+2).
 
-A block carries ``N = 464 B`` bits (1,856 or 2,320). Transmitted bit
-``j`` is mother position ``m(j) = (j rm_step) >> 12``. The configuration
-gives ``rm_step = floor(4096 M / N)``, which needs ``M >= N`` (``K`` at
-least 615 for 16QAM and 770 for 32QAM). It also gives the first ``j``
-of each stream, ``j_p1``, ``j_p2`` and ``j_tail`` (the least ``j`` with
-``m(j)`` at or above ``K``, ``2 K`` and ``3 K``).
+A block carries ``N = 464 B`` bits (1,856 or 2,320). The ``K``
+systematic bits are sent first, and only the ``2 K + 12`` parity and
+tail positions are punctured. Transmitted bit ``j`` is mother position
+
+    ``m(j) = j`` for ``j < K``
+    ``m(j) = K + (((j - K) rm_step) >> 8)`` for ``j >= K``
+
+so bit ``j >= K`` carries parity or tail position
+``p = ((j - K) rm_step) >> 8``, counted over z(k), z'(k) and the tail
+bits in the order above. The configuration gives
+
+    ``rm_step = min(floor(256 (2 K + 12) / (N - K)), 16383)``
+
+for ``K < N``. For ``K >= N`` every transmitted bit is systematic, and
+``rm_step`` is 16,383 and not used.
+
+With ``3 K + 12 >= N`` the quotient is at least 256, so ``p`` rises by
+at least one from bit to bit. A saturated step is still at least 256
+and below the quotient, so the last position ``p(N - K - 1)`` stays
+below ``2 K + 12``, and every transmitted bit has its own mother
+position. The step saturates for 16QAM with ``K`` from 1,800 to 1,855,
+where the quotient does not fit the 14-bit rate field. Without the
+limit, ``K`` = 1,800 would give 16,512, which the field wraps to 128, so
+that ``j`` = 1,800 and 1,801 would both carry z(0) (design review E1).
+
+The configuration also gives the first ``j`` of each stream, the least
+``j`` with ``m(j)`` at or above ``K``, ``2 K`` and ``3 K``, or ``N``
+where there is none:
+
+    ``j_p1 = min(K, N)``
+    ``j_p2 = min(K + ceil(256 K / rm_step), N)``
+    ``j_tail = min(K + ceil(512 K / rm_step), N)``
+
+The accepted ``K`` of each modulation are listed below. The lower bound
+is ``3 K + 12 >= N``, because with fewer mother positions than
+transmitted bits the step falls below 256 and two bits share a
+position, and the design has no repetition. The upper bound is the
+2,048 values of each decoder input memory and the 11-bit table entries,
+below the 4,095 that the 12-bit K field holds. Up to 2,048 the mother
+position (at most 6,155) fits 13 bits, ``j`` fits 12 bits, and the
+products ``j rm_step`` and ``K rm_step`` stay below 2^26.
+
+==========  =======  ===============  =================  ======================
+modulation  ``N``    accepted ``K``   saturated step     every bit systematic
+==========  =======  ===============  =================  ======================
+16QAM       1,856    615 to 2,048     1,800 to 1,855     1,856 to 2,048
+32QAM       2,320    770 to 2,048     none               none
+==========  =======  ===============  =================  ======================
+
+Some configurations are given below as examples. At 32QAM with ``K`` =
+2,048 the parity positions sent run from 2,048 to 6,140, so no tail bit
+is sent.
+
+==========  =======  ============  ========  ========  ==========
+modulation  ``K``    ``rm_step``   ``j_p1``  ``j_p2``  ``j_tail``
+==========  =======  ============  ========  ========  ==========
+16QAM       615      256           615       1,230     1,845
+16QAM       700      312           700       1,275     1,849
+16QAM       1,800    16,383        1,800     1,829     1,856
+16QAM       1,855    16,383        1,855     1,856     1,856
+32QAM       770      256           770       1,540     2,310
+32QAM       800      271           800       1,556     2,312
+32QAM       2,048    3,866         2,048     2,184     2,320
+==========  =======  ============  ========  ========  ==========
+
+The demapper forms ``p`` from its product ``j rm_step`` less
+``K rm_step``, a constant of the block, and selects the memory by
+comparing ``p`` with ``K`` and ``2 K``. The a-priori writer walks each
+parity and tail pass from the product ``(j_start - K) rm_step`` in steps
+of ``rm_step``, and the copy pass from 0 in steps of 256. For ``K >= N``
+the parity and tail passes are empty. The model forms ``m(j)`` both ways
+and checks them against each other and against the formula for every
+accepted ``K`` (``tests/model/test_rate_matching.py``).
+
+Release 1.0, which is still built from the committed RTL, punctures all
+``M`` positions alike: ``m(j) = (j rm_step) >> 12`` with
+``rm_step = floor(4096 M / N)``, and ``j_p1``, ``j_p2`` and ``j_tail``
+by the same definition. It accepts the same ``K``. At 32QAM with ``K`` =
+2,048 it sends 772 of the 2,048 systematic bits. Release 1.0's cases are
+in ``tests/cases/`` and release 1.1's in ``tests/cases/rm11/``.
 
 Bit ``k`` of data symbol ``d`` of burst ``b`` is transmitted bit
 
@@ -337,23 +411,93 @@ The a-priori value of bit ``j`` is field ``j mod 16`` of word
 6.1 Decoding limits
 -------------------
 
-This rate matching punctures the systematic stream and the two parity
-streams alike, so the share of systematic bits that is sent falls as
-``K`` grows. The limits below follow from the code and the rate
-matching, not from the hardware, and they hold for release 1.0.
+The limits below follow from the code, the rate matching and the
+equalizer's first pass, not from the hardware. They are measured with
+the model's script ``model/rate_matching_bler.py`` on its test channel
+(``model/teq_channel.py``), in which each burst has its own random
+six-tap channel rounded to integer taps, with white noise at the stated
+Es/N0, and every block runs four outer iterations.
 
-=========  =======  ==============================================================
-mode       ``N``    limit
-=========  =======  ==============================================================
-32QAM      2,320    decodes up to about ``K`` = 1,500 with one decoder iteration an
-                    outer iteration; at ``K`` = 2,048, where 38% of the systematic
-                    bits are sent, a block never decodes at any SNR
-16QAM      1,856    a block with ``K`` above 1,856 carries more data bits than
-                    transmitted bits and never decodes
-=========  =======  ==============================================================
+Release 1.1 sends every systematic bit, so a block has the code rate
+``K / N``, and it decodes unless the first equalizer pass leaves more
+errors than that rate can correct. The first pass cancels h1 to h5 only
+with soft symbols formed from a-priori values, which are then subset
+means (section 4.2). At the sample scale of the cases a rounded tap
+after h0 is one unit against about 1.7 for h0 in 32QAM and 2.7 in
+16QAM, and a burst that has one leaves a large share of its bits wrong.
+At a low code rate the iterations remove them, and near ``K = N`` they
+do not.
 
-Such blocks are still processed in full, and the largest ``K`` sets
-the worst-case cycle count, which the throughput goal is held to.
+The share of failed blocks over ``K`` is listed below, for 40 blocks a
+point on the same seeds. The short channel is the workload's, and the
+last column takes the same seeds with h0 alone in every burst (run L2,
+``python3 model/rate_matching_bler.py --limits``).
+
+==========  =======  ======  =============  =============  ===============
+modulation  ``K``    SNR     1.0, short     1.1, short     1.1, h0 alone
+==========  =======  ======  =============  =============  ===============
+16QAM       640      18 dB   2%             2%             0%
+16QAM       900      18 dB   25%            12%            0%
+16QAM       1,200    18 dB   80%            42%            0%
+16QAM       1,500    18 dB   100%           75%            0%
+16QAM       1,800    18 dB   100%           95%            15%
+16QAM       1,855    18 dB   100%           98%            72%
+32QAM       800      22 dB   18%            18%            0%
+32QAM       1,024    22 dB   18%            18%            0%
+32QAM       1,280    22 dB   70%            28%            0%
+32QAM       1,536    22 dB   60%            57%            0%
+32QAM       1,792    22 dB   100%           60%            0%
+32QAM       2,048    22 dB   100%           60%            0%
+==========  =======  ======  =============  =============  ===============
+
+16QAM with ``K`` from 1,856 to 2,048 never decodes, because bits
+x(N) to x(K - 1) are never sent. Such blocks are still processed in
+full, and the largest ``K`` sets the worst-case cycle count, which the
+throughput goal is held to.
+
+The block error rate target of release 1.1 is set for 32QAM at ``K`` =
+2,048 with four outer iterations at 22 dB on the workload's short
+channel: at most 10% over 200 blocks, where release 1.0's mapping fails
+every block. The figures of run L1 (``make model-bler``) are listed
+below.
+
+=========  ================  ===========  ==============
+mapping    failed blocks     BLER         bit errors
+=========  ================  ===========  ==============
+1.0        200 of 200        100.0%       138,899
+1.1        122 of 200        61.0%        37,378
+=========  ================  ===========  ==============
+
+The target is missed and stands in ``signoff/pending``. Each of the 122
+failed blocks has a burst with a tap after h0, and the 78 blocks with
+h0 alone in every burst all decode. The bench case ``k2048`` runs at
+the same 22 dB with four outer iterations on a channel of h0 alone
+(seed 2,048), and decodes with no bit error in the model.
+
+At the bench's own points the two mappings are compared on the same
+seeds, 100 blocks a point (run L1). The counts below are failed blocks,
+those that fail under one mapping alone, and bit errors.
+
+==========  =======  ======  ======  ============  ========  ========  ========  ========  ========  ========
+modulation  ``K``    SNR     iter.   channel       1.0       1.1       1.0 only  1.1 only  1.0 bits  1.1 bits
+==========  =======  ======  ======  ============  ========  ========  ========  ========  ========  ========
+32QAM       2,048    18 dB   4       short         100       77        23        0         72,123    23,584
+16QAM       700      11 dB   4       short         21        20        3         2         3,828     3,121
+32QAM       800      19 dB   4       short         23        24        1         2         5,655     5,245
+32QAM       800      40 dB   4       burst 3       46        44        3         1         9,753     9,365
+                                     dispersive
+32QAM       2,048    26 dB   1       dispersive    100       100       0         0         92,634    77,052
+32QAM       2,048    26 dB   2       dispersive    100       100       0         0         92,768    77,086
+16QAM       640      13 dB   4       short         4         5         2         3         613       576
+32QAM       900      20 dB   4       short         26        25        1         0         7,374     6,289
+==========  =======  ======  ======  ============  ========  ========  ========  ========  ========  ========
+
+Release 1.1 has fewer bit errors at every point, and fails one block
+more than release 1.0 at 32QAM ``K`` = 800 (19 dB), where two blocks
+fail under 1.1 alone and one under 1.0 alone, and at 16QAM ``K`` = 640
+(13 dB), with three against two. The target that 1.1 loses at no
+point is therefore missed at those two, and stands in
+``signoff/pending`` with the block error rate.
 
 7 Schedules and cycle budget
 ============================

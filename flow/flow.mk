@@ -35,22 +35,25 @@ OPENROAD_PYTHON = FLOW_DIR=$(FLOW_DIR) openroad -python -no_splash
 
 # A stage runs again only when the content of its inputs changes: its
 # scripts, the stamp of the stage before it and its settings. $(1) is the
-# stage, $(2) its input files, $(3) its settings, $(4) its output and
-# $(5) the command. The peak resident size of its largest process goes
-# to logs/STAGE.peak, which check-peaks reads.
-define stage
-	@mkdir -p $(STAMPS) $(FLOW_DIR)/logs
+# stage, $(2) its input files, $(3) its settings, $(4) its output, $(5)
+# the command and $(6) the folder of its stamps/ and logs/. The peak
+# resident size of its largest process goes to logs/STAGE.peak, which
+# check-peaks reads.
+define stage_in
+	@mkdir -p $(6)/stamps $(6)/logs
 	@hash=$$({ cat $(2); echo '$(3)'; } | sha256sum | cut -c1-16); \
-	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(6)/stamps/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
-	  rm -f $(STAMPS)/$(1) $(FLOW_DIR)/logs/$(1).peak; start=$$(date +%s); \
-	  /usr/bin/time -f "peak %M kB, %e s" -o $(FLOW_DIR)/logs/$(1).peak bash -c '$(5)' > $(FLOW_DIR)/logs/$(1).log 2>&1 || \
-	    { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
-	  echo "$(1): $$(( $$(date +%s) - start )) s, $$(tail -1 $(FLOW_DIR)/logs/$(1).peak), log in $(FLOW_DIR)/logs/$(1).log"; \
-	  echo $$hash > $(STAMPS)/$(1); \
+	  rm -f $(6)/stamps/$(1) $(6)/logs/$(1).peak; start=$$(date +%s); \
+	  /usr/bin/time -f "peak %M kB, %e s" -o $(6)/logs/$(1).peak bash -c '$(5)' > $(6)/logs/$(1).log 2>&1 || \
+	    { tail -20 $(6)/logs/$(1).log; exit 1; }; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s, $$(tail -1 $(6)/logs/$(1).peak), log in $(6)/logs/$(1).log"; \
+	  echo $$hash > $(6)/stamps/$(1); \
 	fi
 endef
+
+stage = $(call stage_in,$(1),$(2),$(3),$(4),$(5),$(FLOW_DIR))
 
 LIBRARY_TCL = flow/scripts/libraries.tcl
 

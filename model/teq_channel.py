@@ -5,7 +5,7 @@
 import numpy as np
 
 from teq_constellation import points
-from teq_model import mother_position, rate_step
+from teq_model import mother_position_of, rate_step_of
 
 # ----------------------------------------------------------------------
 # Turbo code internal interleaver (3GPP TS 25.212, section 4.2.3.2.3)
@@ -178,6 +178,11 @@ def burst_labels(bits, transmitted, burst):
 SHORT_PROFILE = np.array([0.95, 0.035, 0.01, 0.003, 0.001, 0.001])
 DISPERSIVE_PROFILE = np.array([0.45, 0.2, 0.12, 0.09, 0.07, 0.07])
 
+# A channel of h0 alone. The first pass cannot cancel h1 to h5
+# (specification section 4.2), and near K = N a burst that keeps any of
+# them does not converge, so a case that must decode there takes this one.
+FLAT_PROFILE = np.array([1.0, 0.0, 0.0, 0.0, 0.0, 0.0])
+
 # Per-axis RMS of the noiseless samples. 32QAM points reach 5.8 times |h0|,
 # so it gets the smaller value to keep clipping well under 1%.
 SAMPLE_RMS = {4: 6.0, 5: 5.5}
@@ -224,18 +229,19 @@ def receive(rng, bits, labels, taps, sigma):
     return [(int(i), int(q)) for i, q in zip(real, imag)], clipped
 
 
-def make_block(rng, bits, k_len, pi, snr_db, dispersive=0):
+def make_block(rng, bits, k_len, pi, snr_db, dispersive=0, mapping="1.0", flat=False):
     """Random info bits sent over four bursts; returns what the block model takes."""
     info = rng.integers(0, 2, k_len).tolist()
     mother = turbo_encode(info, pi)
     n_bits = 464 * bits
-    step = rate_step(k_len, bits)
-    transmitted = [mother[mother_position(j, step)] for j in range(n_bits)]
+    step = rate_step_of(k_len, bits, mapping)
+    transmitted = [mother[mother_position_of(j, k_len, step, mapping)] for j in range(n_bits)]
     bursts = []
     clipped = 0
     for burst in range(4):
         labels = burst_labels(bits, transmitted, burst)
-        profile = DISPERSIVE_PROFILE if burst >= 4 - dispersive else SHORT_PROFILE
+        short = FLAT_PROFILE if flat else SHORT_PROFILE
+        profile = DISPERSIVE_PROFILE if burst >= 4 - dispersive else short
         taps = random_channel(rng, bits, profile)
         sigma = noise_sigma(bits, taps, snr_db)
         samples, count = receive(rng, bits, labels, taps, sigma)

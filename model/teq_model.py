@@ -42,6 +42,109 @@ def first_at_or_above(limit, step, n_bits):
     return n_bits
 
 
+# Release 1.1 sends the K systematic bits first and punctures only the
+# 2K + 12 parity and tail positions, with a step of F = 8 fraction bits.
+FRACTION_11 = 8
+STEP_LIMIT = (1 << 14) - 1
+MAPPINGS = ("1.0", "1.1")
+
+
+def accepted_k(bits):
+    """K of either mapping: 3K + 12 mother positions at least N, and at most 2048 values a memory."""
+    return range(-(-(block_bits(bits) - 12) // 3), 2049)
+
+
+def rate_step_11(k_len, bits):
+    """Step of release 1.1, saturated to the 14-bit rate field."""
+    n_bits = block_bits(bits)
+    if 3 * k_len + 12 < n_bits:
+        raise ValueError(f"K = {k_len} gives fewer mother positions than the {n_bits} bits of a block")
+    # With K at or above N every transmitted bit is systematic and the
+    # step is never used, so it takes the saturated value.
+    if k_len >= n_bits:
+        return STEP_LIMIT
+    return min(((2 * k_len + 12) << FRACTION_11) // (n_bits - k_len), STEP_LIMIT)
+
+
+def mother_position_11(j, k_len, step):
+    if j < k_len:
+        return j
+    return k_len + (((j - k_len) * step) >> FRACTION_11)
+
+
+def first_at_or_above_11(limit, k_len, step, n_bits):
+    """Least j with m(j) at or above limit (K, 2K or 3K), or N where there is none."""
+    if limit <= k_len:
+        return min(limit, n_bits)
+    parity = limit - k_len
+    return min(k_len + -(-(parity << FRACTION_11) // step), n_bits)
+
+
+def rate_step_of(k_len, bits, mapping):
+    return rate_step(k_len, bits) if mapping == "1.0" else rate_step_11(k_len, bits)
+
+
+def mother_position_of(j, k_len, step, mapping):
+    return mother_position(j, step) if mapping == "1.0" else mother_position_11(j, k_len, step)
+
+
+def stream_starts(k_len, bits, step, mapping):
+    """j_p1, j_p2 and j_tail of a block."""
+    n_bits = block_bits(bits)
+    if mapping == "1.0":
+        return tuple(first_at_or_above(limit * k_len, step, n_bits) for limit in (1, 2, 3))
+    return tuple(first_at_or_above_11(limit * k_len, k_len, step, n_bits) for limit in (1, 2, 3))
+
+
+# ----------------------------------------------------------------------
+# Rate matching as the hardware forms it
+# ----------------------------------------------------------------------
+def demapper_position(j, k_len, step, mapping):
+    """m(j) from the demapper's product j step, less the per-block constant K step past the systematic bits."""
+    product = j * (step & STEP_LIMIT)
+    if mapping == "1.0":
+        return product >> 12
+    if j < k_len:
+        return j
+    return k_len + ((product - k_len * (step & STEP_LIMIT)) >> FRACTION_11)
+
+
+def writer_passes(config, bits):
+    """Walk of each a-priori writer pass: first j, end j, first position, first product, product step, shift, base of m."""
+    k_len = config.k_len
+    step = config.rm_step & STEP_LIMIT
+    n_bits = block_bits(bits)
+    if config.mapping == "1.0":
+        return {
+            "parity1": (config.j_p1, config.j_p2, k_len, config.j_p1 * step, step, 12, 0),
+            "parity2": (config.j_p2, config.j_tail, 2 * k_len, config.j_p2 * step, step, 12, 0),
+            "copy": (0, config.j_p1, 0, 0, step, 12, 0),
+            "tail": (config.j_tail, n_bits, 3 * k_len, config.j_tail * step, step, 12, 0),
+        }
+    unit = 1 << FRACTION_11
+    return {
+        "parity1": (config.j_p1, config.j_p2, 0, (config.j_p1 - k_len) * step, step, FRACTION_11, k_len),
+        "parity2": (config.j_p2, config.j_tail, k_len, (config.j_p2 - k_len) * step, step, FRACTION_11, k_len),
+        "copy": (0, config.j_p1, 0, 0, unit, FRACTION_11, 0),
+        "tail": (config.j_tail, n_bits, 2 * k_len, (config.j_tail - k_len) * step, step, FRACTION_11, k_len),
+    }
+
+
+def writer_walk(walk, count):
+    """j that each of count values is written to, None where its position is punctured, and m of each value."""
+    j, end, position, product, step, shift, base = walk
+    targets = []
+    for offset in range(count):
+        if j < end and product >> shift == position + offset:
+            targets.append(j)
+            j += 1
+            product += step
+        else:
+            targets.append(None)
+    positions = [base + position + offset for offset in range(count)]
+    return targets, positions
+
+
 @dataclass
 class Config:
     k_len: int
@@ -53,25 +156,29 @@ class Config:
     iterations: int = 4
     dshift: int = 0
     base: int = 0
+    mapping: str = "1.0"
 
 
-def make_config(bits, k_len, table, iterations=4, dshift=0, base=0):
+def make_config(bits, k_len, table, iterations=4, dshift=0, base=0, mapping="1.0"):
     if not 40 <= k_len <= 2048:
         raise ValueError(f"K = {k_len} outside 40 to 2048")
     if sorted(table) != list(range(k_len)):
         raise ValueError("table is not a permutation of 0 to K - 1")
-    step = rate_step(k_len, bits)
-    n_bits = block_bits(bits)
+    if mapping not in MAPPINGS:
+        raise ValueError(f"mapping {mapping} is not one of {', '.join(MAPPINGS)}")
+    step = rate_step_of(k_len, bits, mapping)
+    j_p1, j_p2, j_tail = stream_starts(k_len, bits, step, mapping)
     return Config(
         k_len=k_len,
         table=list(table),
         rm_step=step,
-        j_p1=first_at_or_above(k_len, step, n_bits),
-        j_p2=first_at_or_above(2 * k_len, step, n_bits),
-        j_tail=first_at_or_above(3 * k_len, step, n_bits),
+        j_p1=j_p1,
+        j_p2=j_p2,
+        j_tail=j_tail,
         iterations=iterations,
         dshift=dshift,
         base=base,
+        mapping=mapping,
     )
 
 
@@ -153,14 +260,6 @@ def data_words(hard):
 # ----------------------------------------------------------------------
 # Block sequence
 # ----------------------------------------------------------------------
-def transmitted_positions(k_len, bits, step):
-    """Inverse of m(j): the j of every mother position, or None where it is punctured."""
-    index = [None] * (3 * k_len + 12)
-    for j in range(block_bits(bits)):
-        index[mother_position(j, step)] = j
-    return index
-
-
 def equalizer_pass(block, config, memories, position):
     bits = block.bits
     k_len = config.k_len
@@ -182,9 +281,8 @@ def equalizer_pass(block, config, memories, position):
                     memories.tail[m - 3 * k_len] = value
 
 
-def write_apriori(memories, transmitted, first, values):
-    for offset, value in enumerate(values):
-        j = transmitted[first + offset]
+def write_apriori(memories, targets, values):
+    for j, value in zip(targets, values):
         if j is not None:
             memories.apr[j] = value
 
@@ -195,9 +293,9 @@ def run_block(block, config, memories=None):
         memories = Memories()
     bits = block.bits
     k_len = config.k_len
-    step = config.rm_step
-    position = [mother_position(j, step) for j in range(block_bits(bits))]
-    transmitted = transmitted_positions(k_len, bits, step)
+    position = [demapper_position(j, k_len, config.rm_step, config.mapping) for j in range(block_bits(bits))]
+    passes = writer_passes(config, bits)
+    targets = {name: writer_walk(walk, 12 if name == "tail" else k_len)[0] for name, walk in passes.items()}
 
     memories.clear()
     decisions = []
@@ -208,22 +306,21 @@ def run_block(block, config, memories=None):
         # half-iteration 1
         v, ex_par1, tail_ex1 = half_iteration_1(memories.sys[:k_len], memories.par1[:k_len], memories.tail, k_len)
         memories.ext[:k_len] = v
-        write_apriori(memories, transmitted, k_len, ex_par1)
-        write_apriori(memories, transmitted, 3 * k_len, tail_ex1)
+        write_apriori(memories, targets["parity1"], ex_par1)
 
         # half-iteration 2
         l2, ex_par2, tail_ex2 = half_iteration_2(memories.ext[:k_len], memories.par2[:k_len], config.table,
                                                  memories.tail, k_len)
         memories.ext[:k_len] = l2
-        write_apriori(memories, transmitted, 2 * k_len, ex_par2)
-        write_apriori(memories, transmitted, 3 * k_len + 6, tail_ex2)
+        write_apriori(memories, targets["parity2"], ex_par2)
 
-        # copy phase
+        # copy phase, then the tail pass
         hard = [int(memories.ext[k] < 0) for k in range(k_len)]
         decisions.append(hard)
         if not last:
             extrinsic = [saturate(memories.ext[k] - memories.sys[k], 7) for k in range(k_len)]
-            write_apriori(memories, transmitted, 0, extrinsic)
+            write_apriori(memories, targets["copy"], extrinsic)
+        write_apriori(memories, targets["tail"], list(tail_ex1) + list(tail_ex2))
 
     words = [header_word(block, config)] + data_words(decisions[-1])
     return {"words": words, "decisions": decisions, "memories": memories}
