@@ -531,7 +531,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
  
      // the set changes under the running block, which keeps its own copy
      apb_write(set_address(set, SET_CODE), 32'h0000_0028, OKAY, "set code while its block runs");
-@@ -1619,12 +1663,204 @@
+@@ -1619,12 +1663,208 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -564,8 +564,9 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
 +    check_rate_fields(name);
 +  endtask
 +
-+  // step = min(floor(2^8 (2K + 12) / (N - K)), 2^14 - 1), j_p1 = K, and j_p2
-+  // and j_tail the least j whose parity position p(j - K) reaches K and 2K
++  // step = min(floor(2^8 (2K + 12) / (N - K)), 2^14 - 1), and j_p1, j_p2
++  // and j_tail the least j with m(j) at or above K, 2K and 3K, or N. For
++  // K >= N every bit is systematic and the step is 2^14 - 1.
 +  function automatic int block_bits(input int bits);
 +    return 464 * bits;
 +  endfunction
@@ -575,11 +576,15 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
 +  endfunction
 +
 +  function automatic int rate_step(input int length, input int bits);
-+    return exact_step(length, bits) > 16383 ? 16383 : int'(exact_step(length, bits));
++    if (length >= block_bits(bits) || exact_step(length, bits) > 16383)
++      return 16383;
++    return int'(exact_step(length, bits));
 +  endfunction
 +
 +  function automatic int first_reaching(input int length, input int bits, input int position);
 +    longint offset;
++    if (position == 0 || length >= block_bits(bits))
++      return length < block_bits(bits) ? length : block_bits(bits);
 +    offset = (longint'(256) * position + rate_step(length, bits) - 1) / rate_step(length, bits);
 +    return length + offset > block_bits(bits) ? block_bits(bits) : length + int'(offset);
 +  endfunction
@@ -593,16 +598,15 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
 +      set    = block_set(b);
 +      bits   = smp_list[smp_block_start[b]][0] ? 5 : 4;
 +      length = int'(set_shadow[set][SET_CODE][11:0]);
-+      if (length >= block_bits(bits)) begin
-+        fail($sformatf("case %s: K = %0d leaves no parity bit in a block of %0d", name, length, block_bits(bits)));
-+        continue;
-+      end
 +      expect_equal(set_shadow[set][2], rate_step(length, bits), $sformatf("case %s: set %0d step", name, set));
-+      expect_equal(set_shadow[set][3], length, $sformatf("case %s: set %0d j_p1", name, set));
++      expect_equal(set_shadow[set][3], first_reaching(length, bits, 0), $sformatf("case %s: set %0d j_p1", name, set));
 +      expect_equal(set_shadow[set][4], first_reaching(length, bits, length), $sformatf("case %s: set %0d j_p2", name, set));
 +      expect_equal(set_shadow[set][5], first_reaching(length, bits, 2 * length), $sformatf("case %s: set %0d j_tail", name, set));
-+      $display("case %s: %0dQAM, K = %0d, step %0d, unsaturated %0d", name, 1 << bits, length, set_shadow[set][2],
-+               exact_step(length, bits));
++      if (length < block_bits(bits))
++        $display("case %s: %0dQAM, K = %0d, step %0d, unsaturated %0d", name, 1 << bits, length, set_shadow[set][2],
++                 exact_step(length, bits));
++      else
++        $display("case %s: %0dQAM, K = %0d, every bit systematic", name, 1 << bits, length);
 +    end
 +  endtask
 +
@@ -736,7 +740,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
      begin
        int seed;
        if ($value$plusargs("seed=%d", seed)) begin
-@@ -1649,6 +1885,7 @@
+@@ -1649,6 +1889,7 @@
        "slow_clock":  run_slow_clock();
        default:       fail({"unknown test ", test_name});
      endcase
