@@ -19,7 +19,7 @@ include flow/rm11.mk
 include tests/dft/dft.mk
 include ci.mk
 
-.PHONY: all cases model-test model-bler unit unit-rm11 bench function early signoff picture picture-final clean
+.PHONY: all cases model-test model-bler unit unit-rm11 bench function early signoff signoff-base picture picture-final clean
 
 all: signoff views check-floorplan ir-estimate picture picture-final
 
@@ -59,10 +59,18 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/5_place.odb -j $(JOBS) --out build/signoff-early
 
-# The whole sign-off on the final database, then the project's own
-# checks on the same database. Every step runs, so that one miss does
-# not hide the next, and the target fails if any did.
-signoff: finish bumps
+# Release 1.0's sign-off and then the release 1.1 ECO's, each on its own
+# final database. Both run, so that one miss does not hide the other.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed signoff-base"; \
+	$(MAKE) --no-print-directory signoff-rm11 || failed="$$failed signoff-rm11"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# The whole sign-off on release 1.0's final database, then the project's
+# own checks on the same database. Every step runs, so that one miss
+# does not hide the next, and the target fails if any did.
+signoff-base: finish bumps
 	@failed=""; \
 	cmp $(FLOW_DIR)/power_sources.toml signoff/cortes_teq.power.toml || \
 	  { echo "signoff/cortes_teq.power.toml differs from the grid's bumps: copy $(FLOW_DIR)/power_sources.toml"; failed="$$failed power-sources"; }; \

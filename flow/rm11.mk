@@ -164,3 +164,27 @@ rm11-eco: $(RM11_LAST)
 	$(call rm11_stage,rm11-summary,$(RM11_STAMPS)/$(RM11_LAST) flow/scripts/rm11_summary.tcl flow/scripts/rm11_scan.tcl $(RM11_SCRIPTS),$(RM11_STOP),$(RM11_DIR)/reports/rm11_eco_summary.txt,\
 	  $(call rm11_openroad,$(RM11_CORES)) flow/scripts/rm11_summary.tcl)
 	@cat $(RM11_DIR)/reports/rm11_eco_summary.txt
+
+# ------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------
+
+RM11_CONFIG       ?= signoff/cortes_teq_rm11.toml
+RM11_SIGNOFF_ARGS ?=
+RM11_PEAK_STAGES   = rm11-src rm11-synth rm11-cones rm11-place rm11-hold rm11-shift rm11-grt rm11-route rm11-vt rm11-finish rm11-summary
+
+.PHONY: signoff-rm11
+
+# The ECO's whole sign-off, then the project's own checks on its final
+# database: floorplan and chains, scan shift, netlist reset and BIST, the
+# IR report on its sign-off's power, and the stages' peak memory.
+signoff-rm11: rm11-eco
+	@failed=""; \
+	$(SIGNOFF) run $(RM11_CONFIG) -j $(JOBS) $(RM11_SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(RM11_DIR)/8_final.odb || failed="$$failed check-final"; \
+	$(MAKE) --no-print-directory scan-shift four-state-netlist bist-netlist DFT_ODB=$(RM11_DIR)/8_final.odb DFT_DEPS= || failed="$$failed dft"; \
+	IR_DATABASE=$(RM11_DIR)/8_final.odb IR_SIGNOFF=build/signoff/cortes_teq_rm11 IR_OUT=$(RM11_DIR)/ir_report \
+	  $(OPENROAD) flow/scripts/ir_report.tcl > $(RM11_DIR)/logs/ir-report.log 2>&1 && cat $(RM11_DIR)/ir_report/ir_report.txt || \
+	  { tail -5 $(RM11_DIR)/logs/ir-report.log; failed="$$failed ir-report"; }; \
+	python3 flow/scripts/check_peaks.py $(RM11_DIR)/logs $(PEAK_LIMIT_KB) $(RM11_PEAK_STAGES) || failed="$$failed check-peaks"; \
+	if [ -n "$$failed" ]; then echo "signoff-rm11: failed:$$failed"; exit 1; fi
