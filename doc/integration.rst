@@ -251,3 +251,17 @@ drivers and without derates, to 1 ps, 1 ps and 3 ps. The port slacks
 read with the views alone must match those of the project's
 constraints to 0.5 ps in each mode and at each corner. The macros'
 paths in the models are estimates (section 7).
+
+9 Release 1.1
+=============
+
+Release 1.1 changes the rate matching only: the ``K`` systematic bits
+are sent first, and the rate field holds the new step with 8 fraction
+bits, saturated at 16,383 (``doc/interface.rst``, specification section
+6). Software computes the step and ``j_p1``, ``j_p2`` and ``j_tail``
+with the new formulas; a configuration written for release 1.0 decodes
+wrongly on release 1.1. The ECO keeps the ports, pins, outline, macros,
+grid and clock trunks, so no pin or outline change is planned; whether
+the timing models change is known only once the ECO has been routed
+and its views written, which has not been done. Release 1.1 is not
+released.

@@ -50,7 +50,19 @@ R5     6b0b5d5      repair (eco)    -20.2     -125.2   +14.1     -          336 
 R5     6b0b5d5      marker reroute  -19.2     -117.0   +13.2     -          0         121,148  16,112       r5-s7-closure.rst
 R5     6b0b5d5      VT swaps        +7.9      0        +13.2     -          0         121,148  16,112       r5-s7-closure.rst
 R5     6b0b5d5      finish          +7.9      0        +13.2     -          -         121,148  16,112       r5-s7-closure.rst
+R6     6b0b5d5      placement       +40.9     0        -1.7      -          -         115,296  15,207       r6-rebuild-memory.rst
+R6     6b0b5d5      clock tree      +16.0     0        +14.2     -          -         120,763  16,069       r6-rebuild-memory.rst
+R6     6b0b5d5      global route    +7.9      0        +9.9      0          -         120,851  16,079       r6-rebuild-memory.rst
+R6     6b0b5d5      detailed route  +1.6      0        +5.1      -          0         120,851  16,079       r6-rebuild-memory.rst
+R6     6b0b5d5      repair (eco)    -17.0     -97.4    +14.1     -          2         121,148  16,112       r6-rebuild-memory.rst
+R6     6b0b5d5      marker reroute  -17.0     -97.4    +14.1     -          0         121,148  16,112       r6-rebuild-memory.rst
+R6     6b0b5d5      VT swaps        +5.9      0        +14.1     -          0         121,148  16,112       r6-rebuild-memory.rst
+R6     6b0b5d5      finish          +5.9      0        +14.1     -          -         121,148  16,112       r6-rebuild-memory.rst
 =====  ===========  ==============  ========  =======  ========  =========  ========  =======  ===========  ======================
+
+R6 repeats R5 to the detailed route; it is built with the memory fixes
+of ``runs/r6-rebuild-memory.rst`` (flow commits fdfe327 to 9aac526), and
+S13 built its stages from the route on again with the same figures.
 
 \* with LANES = 15. R0 was killed out of memory in the first iteration
 of detailed route. R1's routed figures come from the route stage's own
@@ -153,6 +165,11 @@ S11    b8c8782      whole run, both modes, on R5's final          **SIGNOFF PASS
 S12    b8c8782      ``--release`` on R5's final database, after   **SIGNOFF PASS**: 30 passed, record 18 of 18;
                     S11's sign-off, ``-j 8``                      control mutants 14 of 20 (70.0%) on the
                                                                   design's own bench; 46 minutes; release 1.0
+S13    9aac526      whole run with ``--record`` on R6's final     SIGNOFF FAIL on routing alone: 35 markers
+                    database, clean clone, lock beside it         between held-route wires and held wires; 28
+                    (``make signoff-base``)                       passed, lock and goals too; setup +5.9 ps,
+                                                                  hold +11.9 ps (shift FF); figures not
+                                                                  committed
 C6     af17982      ``.ci/run`` in a fresh clone, empty HOME,     4 passed, 0 failed in 40 minutes: function
                     derived outline                               PASS (design, bench 16/16, coverage,
                                                                   mutants), placement WNS -3.1 ps, early
@@ -260,5 +277,25 @@ W4     b8c8782, R5    ``make views check-views    views stage's inputs unchanged
 W5     b8c8782, R5    the same, views stamp       views written again after S12 (678 s), all
                       removed                     13 files byte for byte equal to W4's; 34 of
                                                   34 pass; the damaged views fail 5 of 16
+Q1-Q8  R5 databases  detailed-route memory       the thread count, glibc's arenas and mmap
+                      probes                      threshold leave the growth; jemalloc returns
+                                                  each batch's pages (32.0 GB first quarter);
+                                                  held nets take the repair route to 24.9 GiB
+                                                  and eco-clean to 8.5 GiB; the grid above M7
+                                                  out of view, 29.3 GB (runs/r6-rebuild-memory.rst)
+K1     R6             stage peaks (``logs/        route 38.9 GiB over 36 GiB; every other
+                      *.peak``)                   stage within it (eco 31.1 GiB); S13's
+                                                  ``check-peaks`` is not a measurement, since
+                                                  a killed second make wrote its route figure
+L1     model          ``make model-bler``         32QAM K = 2,048, 22 dB, 200 blocks: 1.0
+                                                  fails 200, 1.1 fails 122 (61.0%, target 10%)
+L2     model          ``rate_matching_bler.py     decoding limits of both mappings
+                      --limits``                  (specification section 6.1)
+U1     1.1 patch      ``make unit-rm11``          26 of 26 runs match the model (39,966 words);
+                                                  a one-off and a wrapped step each fail
+B4     1.1 patch      ECO configuration's lock,   bench 16 of 16, ``k2048_bit_errors`` 0,
+                      design, bench, mutants      iteration cycles 22,768; mutants 29 of 30,
+                                                  control 15 of 20; on 1.0's RTL 0 of 12 runs
+                                                  pass (1,038 bit errors in k2048)
 =====  =============  ==========================  ===========================================
 

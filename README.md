@@ -17,27 +17,40 @@ The macro columns carry the reserved M7 bands, drawn in dark red.
 
 ## Status
 
-**Release 1.0** is the content of commit b8c8782, built as run R5 (RTL
-commit 6b0b5d5, flow commit cb8e18d) by `make` in a clean clone with
-the locked limits beside it. Its whole sign-off in both modes, func and
-shift, `make signoff` in that clone (run S11), ends with **SIGNOFF
-PASS**: 30 checks passed, `lock`, `goals` and `record` among them
-(`record` 18 of 18 figures compared with `runs/signoff.csv`), and
-frozen, antenna, levels and faults are not applicable. The release run
-`signoff run signoff/cortes_teq.toml --release` (S12) on the same
-database also ends with SIGNOFF PASS. `runs/signoff.csv` was written
-from the same database by the whole run S10 (`--record`). The record
-is `runs/r5-release.rst`; R5's stages are in `runs/r5-s7-closure.rst`.
-Commits after b8c8782 add records and one extra bench run (fullk_iter,
-run M3); the RTL, constraints and flow are unchanged.
+**Run R6** is release 1.0's RTL rebuilt (flow commits fdfe327 to
+9aac526) by `make` in a clean clone with the locked limits beside it.
+Release 1.0 (commit b8c8782, run R5) could not be rebuilt on the
+project's machine: its repair stage's detailed route needed more than
+the machine's 48 GiB and was killed by the kernel, because the router
+keeps every worker's data until a quarter of the die is done and glibc
+kept the freed pages. The flow now runs the detailed routes under
+jemalloc, routes the repair stages' nets with every other wire held,
+and records every stage's peak memory (`runs/r6-rebuild-memory.rst`).
+Up to the detailed route R6 repeats R5 exactly; from the repair stage
+on the database differs, so it would be released as 1.0.1. Release 1.0's
+figures, for comparison: setup +7.9 ps, hold +13.2 ps at FF, 44.46 mW
+(S11, commit b8c8782).
 
-The project's own checks in S11 pass on the same database:
-`check-final` 10 of 10, scan shift, four-state reset, netlist BIST and
-the IR report. The views, written again from it by `make views` after the release
-run and byte for byte equal to the earlier ones, pass `make
-check-views` 34 of 34 (run W5).
+R6's whole sign-off S13 (`make signoff-base SIGNOFF_ARGS=--record`,
+the same clone) ended **SIGNOFF FAIL on `routing` alone**: 28 checks
+passed, `lock` and `goals` among them, with setup +5.9 ps (SS) and hold
++14.1 ps (FF); 35 markers lie between wires of the held repair route
+and the held wires. So release 1.0.1 is not declared, and release 1.0
+(R5, commit b8c8782, SIGNOFF PASS in S11 and S12) stays the
+signed-off release, although the committed flow no longer rebuilds it.
+The route stage's peak, 38.9 GiB, misses the 36 GiB limit; the repair
+stages, which killed the earlier rebuild, now peak at 31.1 GiB and
+9.7 GiB.
 
-The targets are listed below with S11's figures on R5 (commit b8c8782).
+**Release 1.1** (systematic-first rate matching as an ECO on this
+database) is in progress and not released. Its specification, model,
+cases, RTL and testbench patch (`eco/rate_matching.patch`), unit tests
+and ECO stages (`flow/rm11.mk`) are committed; its bench passes on the
+patched RTL with no bit error in the K = 2,048 32QAM block, and CI runs
+its function checks. The ECO stage has run on R5's database only up to
+its incremental global route, and its sign-off has not been run.
+
+The targets are listed below with S11's figures on R5 (commit b8c8782), the signed-off release 1.0.
 Figures that rest on the SRAM macros' typical-only models are estimates.
 
 | target | limit | measured (R5) | run | state |
@@ -69,6 +82,10 @@ Figures that rest on the SRAM macros' typical-only models are estimates.
 
 Open:
 
+- R6's sign-off S13 fails `routing` with 35 markers between wires of the repair route and held wires, which the router's own check does not see (`signoff/pending`, `runs/r6-rebuild-memory.rst` section 4). Release 1.0.1 is therefore not declared.
+- The route stage peaks at 38.9 GiB against the 36 GiB that a stage may take (`check-peaks`); every other stage stays within it.
+- Release 1.1's block error rate at 32QAM K = 2,048 is 61.0% against 10% in the model (run L1, `signoff/pending`); its ECO has not been routed or signed off.
+
 - The repair stage still misjudges a large new net: it estimated +15.3 ps before its route where its extraction gave -20.2 ps (a 74-load slew buffer on the `fill_pointer` select), and the threshold swap stage made 5 swaps to reach +7.9 ps. None is the aim.
 - The repair route stalled at 336 markers; the `eco-clean` stage clears them by rerouting the nets at the markers (28 minutes on R5).
 - Control mutants at the release are 14 of 20 (70.0%) on the design's own bench, exactly at the bar. The slow_clock run (the APB snapshot mutant) and the fullk_iter run (mutant 13 in `teq_eq_cand`, caught since release 1.0 by a memory listing after two iterations, run M3: 29 of 30) are extra benches, since the bench holds at most twelve runs, and do not count at a release (`tb/README.rst` section 3).
@@ -76,13 +93,15 @@ Open:
 - The sign-off's DRC deck ran on 98 of the die's 486 windows, its default draw; the others were not run.
 - Cells added by the place stage (port buffers, tie cells) have no supply connection until the tree stage's `global_connect`; the placement database is therefore not complete for a grid analysis.
 
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only
 `SIGNOFF PASS` counts as signed off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog, Python 3 with numpy (pytest for
-the model's checks), and tcllib's `json` package.
+the model's checks), tcllib's `json` package, GNU patch, and jemalloc
+(Debian's libjemalloc2) for the detailed routes.
 
 ## Use
 
@@ -98,8 +117,11 @@ floorplan check and the threshold-swap guard test. Other targets:
 | target | what it does |
 |---|---|
 | `make` | every stage to GDS, the whole sign-off and the own checks, the views, the IR estimate and both layout pictures |
-| `make signoff` | every stage to GDS, the whole sign-off, `check-final`, `dft` and `ir-report` on the final database (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make place`, `make cts grt route eco-shift eco eco-vt finish` | the stamped stages; each is redone only when its inputs' content changes |
+| `make signoff` | release 1.0's sign-off and own checks (`make signoff-base`: every stage to GDS, the whole sign-off, `check-final`, `dft`, `ir-report` and `check-peaks`), then the release 1.1 ECO's (`make signoff-rm11`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make check-peaks`, `make check-peaks-test` | every stage's peak memory against 36 GiB, and that check failing on a low limit and a missing record |
+| `make rm11-src`, `make rm11-eco` | the patched copy of `rtl/` and `tb/` in `build/rm11/src`, and the release 1.1 ECO on release 1.0's final database in `build/flow-rm11` |
+| `make unit-rm11`, `make model-bler` | unit tests of the two changed units on the patched copy; the block error rate of both rate matchings (about 21 minutes) |
+| `make place`, `make cts grt route eco-shift eco eco-clean eco-vt finish` | the stamped stages; each is redone only when its inputs' content changes |
 | `make views` | hand-off views: abstract LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and the stand-alone SDC of both modes (`doc/integration.rst` section 8) |
 | `make check-views`, `make check-views-test` | the views read back against the final database, and that check failing on a damaged view |
 | `make ir-report`, `make ir-report-test` | static drop per rail at the workload's power and at 1.25 times it, with a drop map; and the report refusing bad inputs |
