@@ -215,6 +215,7 @@ module cortes_teq #(
   logic        sample_quiet;
   logic        sample_empty;
   logic        stream_error_toggle;
+  logic        stream_error_ack;
   logic [1:0]  sin_ce;
   logic [7:0]  sin_addr;
   logic [63:0] sin_wdata;
@@ -237,7 +238,8 @@ module cortes_teq #(
     .hold                (sample_hold),
     .quiet               (sample_quiet),
     .empty               (sample_empty),
-    .stream_error_toggle (stream_error_toggle)
+    .stream_error_toggle (stream_error_toggle),
+    .stream_error_ack    (stream_error_ack)
   );
 
   // ==========================================================================
@@ -533,7 +535,8 @@ module cortes_teq #(
     .bist_fail_any       (status_bist_fail),
     .bist_fail           (bist_fail),
     .block_done_toggle   (block_done_toggle),
-    .stream_error_toggle (stream_error_toggle)
+    .stream_error_toggle (stream_error_toggle),
+    .stream_error_ack    (stream_error_ack)
   );
 
   // ==========================================================================

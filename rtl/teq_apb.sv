@@ -42,7 +42,8 @@ module teq_apb #(
   input  logic         bist_fail_any,
   input  logic [11:0]  bist_fail,
   input  logic         block_done_toggle,
-  input  logic         stream_error_toggle
+  input  logic         stream_error_toggle,
+  output logic         stream_error_ack
 );
 
   localparam logic [1:0] KIND_TABLE = 2'd1;
@@ -140,6 +141,7 @@ module teq_apb #(
   assign event_hold         = startup_hold | core_in_reset | (|core_history);
   assign block_done_event   = (done_toggle_sync ^ done_toggle_prev) & ~event_hold;
   assign stream_error_event = (error_toggle_sync ^ error_toggle_prev) & ~event_hold;
+  assign stream_error_ack   = error_toggle_prev;
   assign bist_done_event    = bist_done_sync & ~bist_done_prev & ~event_hold;
 
   // BIST end, also by a core reset, clears every loaded mark

@@ -60,34 +60,28 @@ module teq_dec_out (
   // Port registers
   // ==========================================================================
 
-  // dec_ready is registered at the port, so a word is offered for one cycle
-  // and withheld for the next, in which its outcome is known. A word that was
-  // not taken is offered again.
-  logic offer;
+  // dec_ready is registered at the port, so a transfer shows one cycle
+  // late, as offered & ready_seen. The word stays in the port register with
+  // dec_valid high until then, and dec_valid is 0 in the cycle in which the
+  // next word is loaded.
   logic offered;
   logic ready_seen;
   logic held;
   logic taken;
 
   assign taken = offered & ready_seen;
-  assign pop   = ~offer & (~held | taken) & (count != 2'd0);
+  assign pop   = (~held | taken) & (count != 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      offer      <= 1'b0;
       offered    <= 1'b0;
       ready_seen <= 1'b0;
       held       <= 1'b0;
     end else begin
       offered    <= dec_valid;
       ready_seen <= dec_ready;
-      if (offer) begin
-        offer <= 1'b0;
-      end else if (held && !taken) begin
-        offer <= 1'b1;
-      end else begin
-        offer <= pop;
-        held  <= pop;
+      if (~held | taken) begin
+        held <= pop;
       end
     end
   end
@@ -100,7 +94,7 @@ module teq_dec_out (
     end
   end
 
-  assign dec_valid  = offer & ~rst;
+  assign dec_valid  = held & ~taken & ~rst;
   assign last_taken = taken & dec_last;
 
 endmodule

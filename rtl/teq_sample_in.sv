@@ -24,7 +24,8 @@ module teq_sample_in (
   input  logic        hold,
   output logic        quiet,
   output logic        empty,
-  output logic        stream_error_toggle
+  output logic        stream_error_toggle,
+  input  logic        stream_error_ack
 );
 
   localparam int BLOCK_WORDS = 157;
@@ -137,14 +138,38 @@ module teq_sample_in (
       fill_count          <= 8'd0;
       full                <= 2'b00;
       ready_q             <= 1'b0;
-      stream_error_toggle <= 1'b0;
     end else begin
       fill_active         <= fill_active_next;
       fill_buffer         <= fill_buffer_next;
       fill_count          <= fill_count_next;
       full                <= full_next;
       ready_q             <= ready_next;
-      stream_error_toggle <= stream_error_toggle ^ stream_error;
+    end
+  end
+
+  // ==========================================================================
+  // Stream fault event
+  // ==========================================================================
+
+  // The toggle changes again only once pclk has returned its last value, so
+  // two changes never meet in the synchronizer. Faults in the meantime are
+  // kept in error_pending and sent as one further change.
+  logic ack_sync;
+  logic error_pending;
+
+  teq_sync u_ack_sync (.clk(clk), .rst(rst), .data_in(stream_error_ack), .data_out(ack_sync));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_error_toggle <= 1'b0;
+      error_pending       <= 1'b0;
+    end else if (stream_error_toggle == ack_sync) begin
+      if (error_pending | stream_error) begin
+        stream_error_toggle <= ~stream_error_toggle;
+      end
+      error_pending <= 1'b0;
+    end else if (stream_error) begin
+      error_pending <= 1'b1;
     end
   end
 

@@ -165,8 +165,18 @@ reason = "status levels for the STATUS register, each read alone, so a lag of th
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ctrl.block_done_toggle", "u_sample_in.stream_error_toggle"]
-reason = "event toggles, one change for each decoded block or stream fault, turned back into pulses on pclk"
+from   = ["u_ctrl.block_done_toggle"]
+reason = "block-done toggle, one change for each decoded block; blocks end at least several thousand clk cycles apart, far more than the synchronizer's two pclk cycles, so no two changes meet"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_in.stream_error_toggle"]
+reason = "stream-fault toggle, which changes again only after its acknowledge shows the last change, so no two changes meet; faults in the meantime are kept on clk and sent as one more change"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.error_toggle_prev"]
+reason = "acknowledge of the stream-fault toggle, the pclk copy of the synchronized toggle, which changes once for each change of the toggle"
 
 # data held under the handshakes
 [[crossing]]
