@@ -59,13 +59,9 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/5_place.odb -j $(JOBS) --out build/signoff-early
 
-# Release 1.0's sign-off and then the release 1.1 ECO's, each on its own
-# final database. Both run, so that one miss does not hide the other.
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-base || failed="$$failed signoff-base"; \
-	$(MAKE) --no-print-directory signoff-rm11 || failed="$$failed signoff-rm11"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+# The block's sign-off. The rate-matching ECO (flow/rm11.mk) is signed
+# off on its own database by signoff-rm11, outside this target.
+signoff: signoff-base
 
 # The whole sign-off on release 1.0's final database, then the project's
 # own checks on the same database. Every step runs, so that one miss

@@ -24,9 +24,12 @@ ROUTE_CORES ?= 8
 # peaked at 33.5 GiB (run Q4), but the whole stage at 36.3 GiB or more
 # (R6, killed at 90% of its first iteration). The route stage also takes
 # the grid above M7 out of the router's view (upper_grid.tcl). The
-# thread count has no effect on the peak.
+# thread count has no effect on the peak. jemalloc keeps the pages that
+# a finished worker frees for 10 s by default, and fourteen threads free
+# a worker's grid every few seconds, so they are returned at once.
 JEMALLOC    ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-DR_ENV       = LD_PRELOAD=$(if $(wildcard $(JEMALLOC)),$(JEMALLOC),$(error $(JEMALLOC) not found: install libjemalloc2))
+JEMALLOC_CONF ?= dirty_decay_ms:0,muzzy_decay_ms:0
+DR_ENV       = MALLOC_CONF=$(JEMALLOC_CONF) LD_PRELOAD=$(if $(wildcard $(JEMALLOC)),$(JEMALLOC),$(error $(JEMALLOC) not found: install libjemalloc2))
 
 # How much earlier than its budget a scan input may come when the tree
 # and global-route stages and eco repair its hold (ps); see cts.tcl.
@@ -54,7 +57,7 @@ grt: cts
 	@cat $(FLOW_DIR)/reports/7_grt_repair_summary.txt
 
 route: grt
-	$(call stage,route,$(STAMPS)/grt flow/scripts/route.tcl flow/scripts/upper_grid.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC),$(FLOW_DIR)/7_route.odb,\
+	$(call stage,route,$(STAMPS)/grt flow/scripts/route.tcl flow/scripts/upper_grid.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF),$(FLOW_DIR)/7_route.odb,\
 	  $(DR_ENV) $(call route_openroad,$(DR_CORES)) flow/scripts/route.tcl)
 	@cat $(FLOW_DIR)/reports/7_route_summary.txt
 
@@ -74,7 +77,7 @@ eco-shift: route
 	@head -2 $(FLOW_DIR)/reports/7_eco_shift_hold_after.txt
 
 eco: eco-shift
-	$(call stage,eco,$(STAMPS)/eco-shift flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/held_route.py flow/scripts/spef_drop_nets.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(ECO_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(FLOW_DIR)/7_eco.odb,\
+	$(call stage,eco,$(STAMPS)/eco-shift flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/held_route.py flow/scripts/spef_drop_nets.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF) $(ECO_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(FLOW_DIR)/7_eco.odb,\
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_EARLY=$(ECO_SCAN_EARLY) \
 	  $(call route_held,$(DR_CORES),eco) flow/scripts/eco.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_summary.txt
@@ -89,7 +92,7 @@ VT_HOLD_MARGIN  ?= 5
 # Nets at markers left by the repair route lose their wires and are
 # routed again (eco_clean.tcl); eco-vt reads 7_eco_clean.odb.
 eco-clean: eco
-	$(call stage,eco-clean,$(STAMPS)/eco flow/scripts/eco_clean.tcl flow/scripts/held_route.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC),$(FLOW_DIR)/7_eco_clean.odb,\
+	$(call stage,eco-clean,$(STAMPS)/eco flow/scripts/eco_clean.tcl flow/scripts/drc_check.tcl flow/scripts/held_route.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF),$(FLOW_DIR)/7_eco_clean.odb,\
 	  $(call route_held,$(DR_CORES),eco-clean) flow/scripts/eco_clean.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_clean_summary.txt
 

@@ -100,10 +100,66 @@ def signal_nets(block):
     return [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")]
 
 
+# The router does not judge end-of-line, end-of-line keep-out and corner
+# spacing where the held shape owns the end or corner, and the sign-off
+# found 35 such markers between new and held wires (run S13). Nets with
+# a wire within NEAR_DISTANCE of a routed net's guides therefore stay
+# ordinary nets, which the router judges in full and may route again.
+NEAR_DISTANCE_UM = 1.0
+BIN_UM = 5.0
+
+
+class BoxIndex:
+    def __init__(self, block, boxes):
+        self.unit = block.getDbUnitsPerMicron()
+        self.bin = int(BIN_UM * self.unit)
+        self.bins = {}
+        for box in boxes:
+            for key in self.keys(box):
+                self.bins.setdefault(key, []).append(box)
+
+    def keys(self, box):
+        x1, y1, x2, y2 = box
+        for bx in range(x1 // self.bin, x2 // self.bin + 1):
+            for by in range(y1 // self.bin, y2 // self.bin + 1):
+                yield (bx, by)
+
+    def touches(self, box):
+        x1, y1, x2, y2 = box
+        for key in self.keys(box):
+            for a1, b1, a2, b2 in self.bins.get(key, ()):
+                if x1 <= a2 and a1 <= x2 and y1 <= b2 and b1 <= y2:
+                    return True
+        return False
+
+
+def near_index(block, route_names):
+    margin = int(NEAR_DISTANCE_UM * block.getDbUnitsPerMicron())
+    boxes = []
+    for name in route_names:
+        net = block.findNet(name)
+        if net is None:
+            raise RuntimeError(f"held_route: no net {name}")
+        for layer, via_layer, box, congested, to_term, jumper in guide_data(net):
+            x1, y1, x2, y2 = box
+            boxes.append((x1 - margin, y1 - margin, x2 + margin, y2 + margin))
+    if route_names and not boxes:
+        raise RuntimeError("held_route: the nets to route have no guides")
+    return BoxIndex(block, boxes)
+
+
+def shape_box(shape):
+    if len(shape) == 3:
+        return (shape[1], shape[2], shape[1], shape[2])
+    return tuple(shape[1:])
+
+
 def hold_nets(block, route_names):
     held = []
     boxes = 0
     vias = 0
+    near = 0
+    index = near_index(block, route_names)
     for net in signal_nets(block):
         if net.isSpecial():
             raise RuntimeError(f"held_route: signal net {net.getName()} is already special")
@@ -111,6 +167,9 @@ def hold_nets(block, route_names):
         if wire is None or net.getName() in route_names:
             continue
         shapes = wire_shapes(wire)
+        if any(index.touches(shape_box(shape)) for shape in shapes):
+            near += 1
+            continue
         swire = odb.dbSWire_create(net, "ROUTED")
         for shape in shapes:
             if len(shape) == 3:
@@ -135,7 +194,7 @@ def hold_nets(block, route_names):
         wire.detach()
         net.setSpecial()
         held.append((net, swire, guides, wire, sorted(shape_key(shape) for shape in shapes)))
-    print(f"held_route: {len(held)} nets held ({boxes} boxes, {vias} vias)")
+    print(f"held_route: {len(held)} nets held ({boxes} boxes, {vias} vias), {near} nets near the routed ones left free")
     sys.stdout.flush()
     return held
 
