@@ -21,9 +21,12 @@ coded bit to the equalizer. Up to four outer iterations are run on each
 block, and the hard decisions leave on the decoded-bit stream.
 
 The block is one flat level, ``cortes_teq``, in ASAP7 at 850 MHz
-(1.176 ns), with 12 SRAM macros and about 121,000 placed cells at 16
-lanes, the count per unit of the first synthesis (run P1). The
-number of branch-metric lanes is the parameter ``LANES`` (14 to 24).
+(1.176 ns), with 12 SRAM macros and 121,148 placed cells at 16 lanes
+(run R5). This is 2.5 times the 48,000 placed cells that the block is
+scoped for, and a miss. The ISI unit, the equalizer and the decoder are
+2.4 to 6 times their planned size (section 2), and no function can be
+cut, so the count cannot be met without a new architecture. The number
+of branch-metric lanes is the parameter ``LANES`` (14 to 24).
 
 Everything in sections 3 to 6 is bit-exact: the reference model
 (``model/``) and the RTL give the same value for every memory word and
@@ -33,24 +36,24 @@ free wherever this document does not fix it.
 2 Units
 =======
 
-The units and their modules are listed below. The cell estimates are
-the counts of the first synthesis at 16 lanes (run P1).
+The units and their modules are listed below, with their cell counts
+at the first synthesis at 16 lanes (run P1) and their planned sizes.
 
-======================================  ==========================  ==============
-unit                                    module                      est. cells
-======================================  ==========================  ==============
-sample input and decoded-bit output     ``teq_sample_in``,          800
+======================================  ==========================  ============  ========
+unit                                    module                      cells (P1)    planned
+======================================  ==========================  ============  ========
+sample input and decoded-bit output     ``teq_sample_in``,          800           2,000
                                         ``teq_dec_out``
-ISI and soft-symbol unit                ``teq_isi``                 21,157
-branch-metric lanes                     ``teq_lanes``               27,064 at 16
-equalizer recursion and demapper        ``teq_eq_core``             18,447
-equalizer fetch, candidates, control    ``teq_eq_*``                17,848
-turbo decoder                           ``teq_decoder``             19,149
-iteration controller and addressing     ``teq_ctrl``                9,666
-APB registers and crossings             ``teq_apb``                 5,170
-memory BIST                             ``teq_bist``                1,148
-total                                                               120,649
-======================================  ==========================  ==============
+ISI and soft-symbol unit                ``teq_isi``                 21,157        6,000
+branch-metric lanes                     ``teq_lanes``               27,064        19,000
+equalizer recursion and demapper        ``teq_eq_core``             18,447        6,000
+equalizer fetch, candidates, control    ``teq_eq_*``                17,848        (above)
+turbo decoder                           ``teq_decoder``             19,149        8,000
+iteration controller and addressing     ``teq_ctrl``                9,666         3,000
+APB registers and crossings             ``teq_apb``                 5,170         2,000
+memory BIST                             ``teq_bist``                1,148         2,000
+total                                                               120,649       48,000
+======================================  ==========================  ============  ========
 
 Every SRAM macro, clock gate and synchronizer sits behind a wrapper
 (``teq_ram_*``, ``teq_clock_gate``, ``teq_sync``, ``teq_reset_sync``).

@@ -8,7 +8,7 @@ and a max-log-MAP decoder for the 3GPP eight-state rate-1/3 turbo code.
 Samples enter on a 40-bit valid/ready stream, decoded bits leave on a
 32-bit one, and configuration and interleaver tables load over APB. The
 block is one flat level, `cortes_teq`, of 269.244 x 179.496 um, with 16
-branch-metric lanes, 12 SRAM macros and about 121,000 placed cells.
+branch-metric lanes and 12 SRAM macros.
 
 ![routed layout](runs/final.png)
 
@@ -70,7 +70,7 @@ Figures that rest on the SRAM macros' typical-only models are estimates.
 | mutants (all modules, control logic) | >= 85% of 30, >= 70% of 20 | 28 of 30 (93.3%), 15 of 20 (75%); at the release, on the design's own bench, 28 of 30 and 14 of 20 (70.0%); 29 of 30 with the fullk_iter run | S11, S12, M3 | met |
 | coverage, lines and branches | >= 90% | 98.6%, 96.6% | S11 | met |
 | synthesized cells | <= 144,000 | 121,040 (110,456 without buffers and ties) | S11 | met |
-| placed cells (estimate) | about 121,000 | 121,148 | S11 (`check-final`) | met |
+| placed cells | about 48,000 | 121,148 (2.5 times) | S11 (`check-final`) | missed: the ISI unit, equalizer and decoder are 2.4 to 6 times their planned size (P1) |
 | SLVT share | <= 28% | 21.7% (26,319 of 121,148) | S11 (`check-final`) | met |
 | utilization, routed | 52% | 52.0% | S11 (`check-final`) | met |
 | M7 bands | >= 1/3 of M7 tracks, clear of signal | 35.1% (1,475 of 4,206 tracks), clear on the routed layout | S11 (`check-final`) | met |
@@ -82,6 +82,7 @@ Figures that rest on the SRAM macros' typical-only models are estimates.
 
 Open:
 
+- The block has 121,148 placed cells against about 48,000, 2.5 times the size asked for, because the ISI unit, the equalizer (recursion, demapper and control) and the decoder came out 2.4 to 6 times their planned size at first synthesis (`runs/p1-first-synthesis.rst`). No function can be cut, so the figure stands until a new architecture (`signoff/pending`).
 - R6's sign-off S13 fails `routing` with 35 markers between wires of the repair route and held wires, which the router's own check does not see (`signoff/pending`, `runs/r6-rebuild-memory.rst` section 4). Release 1.0.1 is therefore not declared.
 - The route stage peaks at 38.9 GiB against the 36 GiB that a stage may take (`check-peaks`); every other stage stays within it.
 - Release 1.1's block error rate at 32QAM K = 2,048 is 61.0% against 10% in the model (run L1, `signoff/pending`); its ECO has not been routed or signed off.
