@@ -99,18 +99,9 @@ bank address is read and written in one cycle.
 5 Bit-exact choices
 ===================
 
-The specification leaves two points open, and the model and the RTL
-both follow the rules below.
-
-- A tail step reaches only the states below 8 >> j after tail step j
-  (j = 0, 1, 2). Its outputs take the tail branch from those states
-  only. The forward recursion runs the full add-compare-select in tail
-  steps, which gives exactly the tail branches for every reachable
-  state, and the other states' values are never used.
-- The wrapped maximum takes the second candidate when the first is
-  smaller, including a difference of exactly 256. The first candidate
-  is the branch with u = 0 in the backward recursions, and the
-  predecessor with s3 = 0 in the forward recursion.
+The tail steps' outputs and the wrapped maximum at a difference of
+exactly 256 follow the specification, section 5.4, in the model and the
+RTL.
 
 6 Verification
 ==============

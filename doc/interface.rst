@@ -56,7 +56,8 @@ header carries ``smp_first`` = 1 (format in the specification, section
 - ``smp_ready`` is 0 while both sample buffers hold blocks, while the
   memory BIST runs and while rst_n is asserted.
 - After rst_n is released, words are discarded until one with
-  ``smp_first`` = 1 arrives.
+  ``smp_first`` = 1 arrives. Whether these words set ``stream_error``
+  is free.
 - A word with ``smp_first`` = 1 inside a block discards the partial
   block and starts a new one. A word without it where a header is
   expected is discarded. Both set the ``stream_error`` interrupt.
@@ -83,12 +84,11 @@ header bits  content
 31:24        0
 ===========  ================================================
 
-``dec_ready`` is registered at the port, so the block learns one cycle
-late whether a word was taken. Each word is therefore offered with
-``dec_valid`` = 1 for one cycle, and ``dec_valid`` is 0 in the next
-cycle. A word that was not taken is offered again, so ``dec_valid`` may
-fall without a transfer, and the stream carries at most one word every
-two cycles.
+A word moves on a rising clk edge where ``dec_valid`` and ``dec_ready``
+are both 1. ``dec_valid`` and the word (``dec_first``, ``dec_last``,
+``dec_data``) stay until the word is taken. ``dec_valid`` is 0 in the
+cycle after a transfer, so at most one word moves every two cycles.
+``dec_ready`` may be 0 or 1 in any cycle, whatever ``dec_valid`` is.
 
 ``dec_valid`` is 0 while rst_n is asserted, and falls in the cycle of
 the assertion. A block cut off by a core reset has no ``dec_last``. The
@@ -98,18 +98,17 @@ receiver drops an unfinished block when it sees ``dec_first``.
 4 APB registers
 ===============
 
-APB accesses take at least one wait state. Accesses to core-side
+Register accesses take two wait states. Accesses to core-side
 resources (table, BIST, memory read) wait for a handshake with the core
-and take up to 16 pclk cycles. Byte addresses are listed below; unused
-addresses read 0 and ignore writes.
+and take up to 16 pclk cycles. Byte addresses are listed below. Unused
+addresses read 0 and ignore writes. Write-only registers and bits
+outside the fields read 0.
 
 ========  ===========  ====  ==============================================================
 address   name         type  fields
 ========  ===========  ====  ==============================================================
 0x000     ID           RO    31:16 0xC7E0, 7:0 LANES
-0x004     STATUS       RO    0 core in reset, 1 core idle, 2 block running,
-                             3 block waiting for its set, 4 BIST busy, 5 BIST done,
-                             6 BIST fail
+0x004     STATUS       RO    6:0 status bits (table below)
 0x008     IRQ_STATUS   W1C   0 block done, 1 BIST done, 2 stream error
 0x00C     IRQ_ENABLE   RW    2:0 enables for IRQ_STATUS
 0x010     BIST_START   WO    writing 1 to bit 0 starts the BIST (core-side)
@@ -137,6 +136,34 @@ address   name         type  fields
 0x160     SET3_*       RW    as set 0, at 0x160 to 0x174
 ========  ===========  ====  ==============================================================
 
+The STATUS bits are listed below.
+
+===  ===========================  ==============================================================
+bit  name                         reads 1
+===  ===========================  ==============================================================
+0    core in reset                from the assertion of rst_n until its release has crossed to
+                                  pclk
+1    core idle                    while no block is running or waiting and no BIST runs (a
+                                  partial block in a sample buffer and decoded words not yet
+                                  taken do not count)
+2    block running                from the block's clear phase until its last decoded word
+                                  enters the two-word output queue
+3    block waiting for its set    while a block waits for a valid, loaded set, and also for the
+                                  few cycles in which each block's set is copied
+4    BIST busy                    while the BIST runs
+5    BIST done                    from the end of the BIST until the next start or rst_n
+6    BIST fail                    while bit 5 is 1 and a macro failed (BIST_FAIL not 0)
+===  ===========================  ==============================================================
+
+A BIST_START write with bit 0 = 0 has no effect. The BIST takes 2,564
+clk cycles from its start in the core to BIST done. These are 256
+cycles for each of the two March elements with one operation, 512 for
+each of the four that read and write each address, and 4 cycles for the
+last compares. The core starts the BIST 3 to 4 pclk cycles before its
+BIST_START write completes, so at 850 MHz and 100 MHz BIST done is set
+in the core 2,530 to 2,539 clk cycles after the completion, and reaches
+STATUS bit 5 within 2 more pclk cycles.
+
 All fields reset to 0 on presetn, except SETn_CTRL bits 3:2, which reset
 to 3 (four iterations). A set is used with one modulation, which sets
 ``N`` for ``rm_step`` and the ``j`` fields. Software computes the four
@@ -148,7 +175,8 @@ so the field never wraps (for 16QAM with ``K`` from 1,800 to 1,855 the
 unsaturated value is larger).
 K must lie in the accepted range of its modulation, 615 to 2,048 for
 16QAM and 770 to 2,048 for 32QAM, and the table region (base and
-``ceil(K / 11)`` words) must lie inside the 256 words.
+``ceil(K / 11)`` words) must lie inside the 256 words and hold a
+permutation of 0 to ``K`` - 1. Other tables give free results.
 
 Release 1.0 reads the same fields with its own mapping, in which
 ``rm_step`` is ``floor(4096 (3 K + 12) / N)`` with 12 fraction bits
@@ -158,9 +186,13 @@ for one release is wrong for the other.
 5 Macro numbers
 ===============
 
-The macro numbers used by BIST_FAIL and MEM_ADDR are listed below. A
-64-bit macro returns 0 in bits 127:64. Bits 63:56 of an extrinsic bank
-word are never written and read as undefined.
+The macro numbers used by BIST_FAIL and MEM_ADDR are listed below.
+Macro numbers 12 to 15 read 0, and a word past a macro's depth reads
+the word at its address modulo the depth. Bits above a macro's width
+read 0. Bits 63:56 of ``u_ext_ram0`` and ``u_ext_ram1``, bits 63:40 of
+``u_sys_ram``, ``u_par1_ram`` and ``u_par2_ram`` and bits 127:112 of
+``u_apr_ram`` are undefined. ``u_ilv_ram`` keeps all 128 bits of a
+table word.
 
 =====  ===========  =====  ===========
 no.    instance     no.    instance
@@ -191,10 +223,13 @@ SETn registers written while a block runs on set n      accepted; the running bl
                                                         taken at its start
 BIST_START while a block runs, waits, or a sample       refused
 buffer holds a word
+BIST_START while the BIST runs                          refused
 BIST running                                            ``smp_ready`` = 0; TABLE_WRITE and MEM_ADDR
                                                         refused; at the end every loaded bit is cleared
 MEM_ADDR while a block runs                             refused
-MEM_ADDR while idle                                     MEM_DATA holds the word at completion
+MEM_ADDR while idle or while a block waits for its set  MEM_DATA holds the word at completion
+a block waiting for its set                             later blocks wait behind it, and blocks start
+                                                        in arrival order
 two APB accesses                                        APB has one access at a time
 a sample word and a header mid-block                    stream section 2
 dec_ready = 0                                           the copy phase stalls, no bit is lost
@@ -211,7 +246,9 @@ domain that sees it.
 while rst_n is asserted      outcome
 ===========================  ===========================================================
 sample and decoded streams   ``smp_ready`` = 0 and ``dec_valid`` = 0 from the assertion cycle
-core state                   block, buffers and BIST stopped and cleared; SRAM contents kept
+core state                   block and buffers stopped and cleared; SRAM contents kept
+BIST                         a running BIST stops without BIST done and clears every loaded
+                             bit; STATUS bits 5 and 6 read 0
 APB registers                keep their values; STATUS bit 0 reads 1
 core-side APB accesses       complete with ``pslverr`` = 1 and no effect
 ===========================  ===========================================================
@@ -226,9 +263,10 @@ core                         finishes the running block with the copy taken at i
 ===========================  ===========================================================
 
 The pclk domain sees rst_n through its own synchronizer, which is set
-asynchronously, so even a short pulse is seen. The windows at each edge
-are listed below, and either stated outcome is correct inside its
-window.
+asynchronously, so even a short pulse is seen. An access starts in its
+first cycle with ``penable`` = 1 and is in flight until ``pready``
+rises. The windows at each edge are listed below, and either stated
+outcome is correct inside its window.
 
 ==========================================================  ====================================
 event                                                       outcome
@@ -242,12 +280,17 @@ rst_n rises
 first sample word after rst_n rises                         taken when ``smp_first`` = 1
                                                             (``smp_ready`` rises within 4 clk
                                                             cycles)
-APB access in the first pclk cycle after presetn rises      ``pready`` follows within 4 pclk cycles
+register access with its setup cycle in the first pclk      ``pready`` = 1 by the fourth pclk
+cycle after presetn rises                                   cycle of the access, counting its
+                                                            setup cycle as the first
+event in the first 3 pclk cycles after presetn rises        may be lost
 ==========================================================  ====================================
 
 8 Interrupt
 ===========
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE. ``block done`` is set
-when a block's last decoded word has been taken, ``BIST done`` when the
-BIST ends and ``stream error`` on a stream fault (section 2).
+``irq`` is 1 while an IRQ_STATUS bit whose IRQ_ENABLE bit is 1 is set.
+``block done`` is set when a block's last decoded word has been taken,
+``BIST done`` when the BIST ends and ``stream error`` on a stream fault
+(section 2). An event is in IRQ_STATUS within 4 pclk cycles and on
+``irq`` within 5.

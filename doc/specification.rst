@@ -280,9 +280,9 @@ In tail step ``K + t`` only the states below ``8 >> t`` can be reached
 from the terminated end, so its outputs take only the branches from
 those states. The forward recursion still runs the full add-compare-
 select, which is exact for every reachable state. Where two wrapped
-metrics differ by exactly 256, the maximum keeps the first candidate:
-the ``u = 0`` branch going backward, and the predecessor with
-``s3 = 0`` going forward.
+metrics differ by exactly 256, the maximum takes the second candidate,
+which is the ``u = 1`` branch going backward and the predecessor with
+``s3 = 1`` going forward.
 
 The spread of the state metrics is about 230 on saturated inputs, but
 the bound that can be proved is 320, above the 256 that the 9-bit wrap
@@ -308,7 +308,7 @@ copy          reads ``L2(k)``, ``Lc_sys(k)``                                   `
 
 Tail steps of HI1 take ``Lu`` and ``Lp`` from the tail values of
 encoder 1 (``x(K+t)``, ``z(K+t)``), and those of HI2 from encoder 2
-(``x'(K+t)``, ``z'(K+t)``). Their ``Ex_u`` and ``Ex_p`` are the
+(``x'(K+t)``, ``z'(K+t)``). Their ``Ex_u`` and ``Ex_p`` become the
 a-priori values of those tail bits. ``V`` and ``L2`` live in the
 extrinsic banks. ``pi`` is the table in ``u_ilv_ram``.
 
@@ -516,7 +516,9 @@ outer iterations. Each iteration is the equalizer pass over the four
 bursts (forward then backward, the two halves of a burst alternating
 step by step), HI1, HI2 and the copy phase. The copy phase of the last
 iteration sends the decoded bits and writes no a-priori values. HI1 and
-HI2 write their parity values in every iteration, the last one too.
+HI2 write the a-priori values of z(k) and z'(k) in every iteration, the
+last one too, and the tail bits' values are written after the copy
+phase of every iteration but the last.
 
 7.2 Equalizer timing
 --------------------
@@ -593,7 +595,9 @@ u_win_ram0, 1       fakeregfile_32x46     4 x 9-bit beta and step inputs       d
 ==================  ====================  ===================================  =============================
 
 ``u_ext_ram0`` holds values 0 to 1,023 and ``u_ext_ram1`` values 1,024
-to 2,047. Table entry ``i`` of a configuration set with base ``T`` is
+to 2,047. Blocks fill ``u_smp_ram0`` and ``u_smp_ram1`` in turn,
+``u_smp_ram0`` first after rst_n, word ``i`` of a block at address
+``i``. Table entry ``i`` of a configuration set with base ``T`` is
 field ``i mod 11`` of word ``T + i div 11``.
 
 The macros' models are typical-corner only, so their timing carries a

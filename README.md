@@ -75,7 +75,7 @@ Figures that rest on the SRAM macros' typical-only models are estimates.
 | utilization, routed | 52% | 52.0% | S11 (`check-final`) | met |
 | M7 bands | >= 1/3 of M7 tracks, clear of signal | 35.1% (1,475 of 4,206 tracks), clear on the routed layout | S11 (`check-final`) | met |
 | scan chains, scan shift on the final netlist | 32, <= 500 flops, within 1, all flushed | 32 chains of 410 to 411 flops (13,122), 32 of 32 flushed | S11 (`make dft`) | met |
-| memory BIST on the final netlist | all 12 macros pass over APB | BIST_FAIL 000 after 2,593 cycles; a stuck bit injected in `u_par1_ram` reads 008 | S11 (`make dft`) | met |
+| memory BIST on the final netlist | all 12 macros pass over APB | BIST_FAIL 000, and the STATUS read that shows done ends 2,593 clk cycles after the BIST_START write; a stuck bit injected in `u_par1_ram` reads 008 | S11 (`make dft`) | met |
 | four-state reset | no control output X | none X on the RTL and the final netlist | S11 (`make dft`) | met |
 | hand-off views read back | LEF pins and edges, Liberty loads, arcs within 1 to 3 ps, stand-alone SDC | 34 of 34 items; arcs within 0.55 ps; port slacks from the view SDC within 0.5 ps | W5 | met |
 | own checks seen failing on bad inputs | each check | floorplan, DFT, threshold-swap guard, views and IR report each fail on their bad inputs | F3, D2, G2, W5, I3 | met |
