@@ -27,7 +27,10 @@ values), ``teq_isi`` (soft symbols, survivor histories and z),
 ``teq_eq_rmw`` (rate matching and field writes). The package
 ``teq_eq_pkg`` holds the constellation tables. The ISI unit, the lanes,
 the core and the address units each have a coarse clock gate that is
-open while a pass runs and while the core reset is asserted.
+open while a pass runs and while the core reset is asserted. Every
+valid bit behind these gates is cleared by the core reset at its first
+edge, because a short rst_n pulse gives the gated units only two or
+three edges before the gates close again.
 
 2 Pipeline
 ==========

@@ -7,6 +7,7 @@ module teq_eq_cand #(
   parameter int SLOTS = 3
 ) (
   input  logic                   clk,
+  input  logic                   rst,
   input  logic                   qam32,
   input  logic [9:0]             tap0,
   // issue, one cycle of lane work
@@ -86,7 +87,7 @@ module teq_eq_cand #(
   end
 
   always_ff @(posedge clk) begin
-    c1_valid  <= issue_valid;
+    c1_valid  <= issue_valid && !rst;
     c1_half   <= issue_half;
     c1_known  <= issue_known;
     c1_first  <= issue_first;
@@ -118,7 +119,7 @@ module teq_eq_cand #(
   end
 
   always_ff @(posedge clk) begin
-    tag_valid   <= c1_valid;
+    tag_valid   <= c1_valid && !rst;
     tag_half    <= c1_half;
     tag_known   <= c1_known;
     tag_first   <= c1_first;

@@ -8,6 +8,7 @@ module teq_eq_core #(
   parameter int SLOTS = 3
 ) (
   input  logic                   clk,
+  input  logic                   rst,
   input  logic                   qam32,
   input  logic                   backward,
   input  logic                   init_forward,
@@ -121,6 +122,20 @@ module teq_eq_core #(
     t10 <= t9;
     t11 <= t10;
     t12 <= t11;
+    // The gate closes once the reset ends, which may be two edges later, so
+    // the valid bits are cleared by the reset itself and not by a flush.
+    if (rst) begin
+      t3.valid  <= 1'b0;
+      t4.valid  <= 1'b0;
+      t5.valid  <= 1'b0;
+      t6.valid  <= 1'b0;
+      t7.valid  <= 1'b0;
+      t8.valid  <= 1'b0;
+      t9.valid  <= 1'b0;
+      t10.valid <= 1'b0;
+      t11.valid <= 1'b0;
+      t12.valid <= 1'b0;
+    end
   end
 
   function automatic logic [4:0] slot_label(input tag_t tag, input int slot);
@@ -356,7 +371,10 @@ module teq_eq_core #(
   // ====================================================================
 
   always_ff @(posedge clk) begin
-    if (final_now && !backward) begin
+    if (rst) begin
+      fwd_ce    <= 1'b0;
+      fwd_we    <= 1'b0;
+    end else if (final_now && !backward) begin
       fwd_ce    <= 1'b1;
       fwd_we    <= 1'b1;
       fwd_addr  <= fwd_position[t9.half];
@@ -373,17 +391,17 @@ module teq_eq_core #(
   end
 
   always_ff @(posedge clk) begin
-    read1_valid <= read_valid;
+    read1_valid <= read_valid && !rst;
     read1_alpha <= read_alpha;
     read1_zero  <= read_zero;
     read1_half  <= read_half;
     read1_slot  <= read_slot;
-    read2_valid <= read1_valid;
+    read2_valid <= read1_valid && !rst;
     read2_alpha <= read1_alpha;
     read2_zero  <= read1_zero;
     read2_half  <= read1_half;
     read2_slot  <= read1_slot;
-    word_valid  <= read2_valid;
+    word_valid  <= read2_valid && !rst;
     word_alpha  <= read2_alpha;
     word_half   <= read2_half;
     word_slot   <= read2_slot;
@@ -414,7 +432,7 @@ module teq_eq_core #(
   logic [12:0]       beta_norm2;
 
   always_ff @(posedge clk) begin
-    alpha_norm1_valid <= word_valid && word_alpha;
+    alpha_norm1_valid <= word_valid && word_alpha && !rst;
     alpha_norm1_half  <= word_half;
     for (int pair = 0; pair < 2; pair++)
       alpha_norm1[pair] <= wrapped_min2(wrapped_min2(word[13*(4*pair) +: 13], word[13*(4*pair+1) +: 13]),
@@ -424,12 +442,12 @@ module teq_eq_core #(
   end
 
   always_ff @(posedge clk) begin
-    beta_norm1_valid <= final_now && backward;
+    beta_norm1_valid <= final_now && backward && !rst;
     beta_norm1_half  <= t9.half;
     for (int pair = 0; pair < 2; pair++)
       beta_norm1[pair] <= wrapped_min2(wrapped_min2(acc_beta[4*pair], acc_beta[4*pair+1]),
                                        wrapped_min2(acc_beta[4*pair+2], acc_beta[4*pair+3]));
-    beta_norm2_valid <= beta_norm1_valid;
+    beta_norm2_valid <= beta_norm1_valid && !rst;
     beta_norm2_half  <= beta_norm1_half;
     beta_norm2       <= wrapped_min2(beta_norm1[0], beta_norm1[1]);
     if (init_backward) begin
@@ -505,7 +523,7 @@ module teq_eq_core #(
   end
 
   always_ff @(posedge clk) begin
-    demap_valid <= t12.valid && t12.last && !t12.known && backward;
+    demap_valid <= t12.valid && t12.last && !t12.known && backward && !rst;
     for (int k = 0; k < 5; k++) begin
       logic signed [13:0] difference;
       logic signed [13:0] extrinsic;

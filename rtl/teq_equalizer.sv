@@ -235,6 +235,7 @@ module teq_equalizer #(
 
   teq_isi u_isi (
     .clk             (isi_clk),
+    .rst             (rst),
     .qam32           (qam32),
     .backward        (backward),
     .taps            (taps[5:1]),
@@ -264,6 +265,7 @@ module teq_equalizer #(
 
   teq_eq_cand #(.SLOTS(SLOTS)) u_cand (
     .clk           (core_clk),
+    .rst           (rst),
     .qam32         (qam32),
     .tap0          (taps[0]),
     .issue_valid   (issue_valid),
@@ -299,6 +301,7 @@ module teq_equalizer #(
 
   teq_eq_core #(.LANES(LANES), .SLOTS(SLOTS)) u_eq_core (
     .clk             (core_clk),
+    .rst             (rst),
     .qam32           (qam32),
     .backward        (backward),
     .init_forward    (init_forward),

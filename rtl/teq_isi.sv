@@ -5,6 +5,7 @@
 
 module teq_isi (
   input  logic                      clk,
+  input  logic                      rst,
   input  logic                      qam32,
   input  logic                      backward,
   input  logic [4:0][9:0]           taps,
@@ -119,7 +120,7 @@ module teq_isi (
   logic [5:1][3:0]     i1_weight;
 
   always_ff @(posedge clk) begin
-    i1_valid  <= job_valid;
+    i1_valid  <= job_valid && !rst;
     i1_half   <= job_half;
     i1_state  <= job_state;
     i1_last   <= job_valid && job_state == 3'd7;
@@ -160,7 +161,7 @@ module teq_isi (
   logic [5:1][3:0]     i2_weight;
 
   always_ff @(posedge clk) begin
-    i2_valid  <= i1_valid;
+    i2_valid  <= i1_valid && !rst;
     i2_half   <= i1_half;
     i2_state  <= i1_state;
     i2_last   <= i1_last;
@@ -202,7 +203,7 @@ module teq_isi (
   logic [5:1][13:0]    i3_soft;
 
   always_ff @(posedge clk) begin
-    i3_valid  <= i2_valid;
+    i3_valid  <= i2_valid && !rst;
     i3_half   <= i2_half;
     i3_state  <= i2_state;
     i3_last   <= i2_last;
@@ -236,7 +237,7 @@ module teq_isi (
   logic [5:1][23:0]    i4_product;
 
   always_ff @(posedge clk) begin
-    i4_valid  <= i3_valid;
+    i4_valid  <= i3_valid && !rst;
     i4_half   <= i3_half;
     i4_state  <= i3_state;
     i4_last   <= i3_last;
