@@ -243,7 +243,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  (1.176 ns by default) and pclk at 10 ns. Samples are offered on clk
  falling edges and APB accesses are driven on pclk falling edges, so no
  input moves at an edge where the design samples it. Every decoded word
-@@ -72,6 +73,7 @@
+@@ -82,6 +83,7 @@
                             then presetn asserted under a read while a block runs,
                             ``pready`` and ``irq`` quiet, a read in the first pclk cycle
                             after the release, every register at its reset value, the
@@ -251,7 +251,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                             running block finished, the next block held until its set
                             is loaded and valid again
  reset_idle     qam16       the first rst_n of the run, asserted while the core is idle,
-@@ -80,7 +82,8 @@
+@@ -90,7 +92,8 @@
                             starts when the set is then loaded), every field of the set
                             rewritten as its block starts and read back, table writes
                             into the running block's region, BIST_START and
@@ -261,7 +261,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                             under the running block, a block waiting for its table
                             accepting the table load and starting once it is marked
                             loaded (R5)
-@@ -104,7 +107,9 @@
+@@ -114,7 +117,9 @@
  have. slow_clock runs with ``+period_ns=100``, and it and fullk_iter are
  listed as extra benches in ``signoff/cortes_teq.toml``, so the coverage
  and mutants checks run them, but the bench check does not, and they do
@@ -272,7 +272,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The slow_clock run checks when a block takes its copy of the set. Once
  STATUS shows the block waiting or running, the copy is taken, and a
-@@ -128,7 +133,39 @@
+@@ -149,7 +154,39 @@
  ``FIGURE steady_to_ns``, the times of the two last decoded words, which
  bound the window of peak activity for power.
  
@@ -313,7 +313,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ===================
  
  With the default draw the benches catch 29 of 30 mutants over all
-@@ -143,6 +180,16 @@
+@@ -164,6 +201,16 @@
  Without the two extra benches, as at a release, the benches catch 28 of
  30 and 14 of 20.
  
@@ -330,7 +330,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The survivors are listed below by their number in the check's
  ``mutants.csv``, with the reason that each one is left.
  
-@@ -167,8 +214,8 @@
+@@ -188,8 +235,8 @@
                                                                        that edge, and the reset synchronizer holds the
                                                                        a-priori writer in reset for at least one more edge.
  105    ``teq_eq_rmw.sv`` 298      ``!read_valid`` dropped from        ``idle`` is read only at the end of an equalizer pass.
@@ -341,7 +341,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                                                                        583, 795 and, for 32QAM, 1,007), and the map from j to
                                                                        a mother position is monotonic. If its last bit is
                                                                        read from memory, the bit before it was read too and
-@@ -181,3 +228,30 @@
+@@ -202,3 +249,30 @@
                                                                        these entries fall in slots 0, 2, 4 and 6, and slot 7
                                                                        never holds one.
  =====  =========================  ==================================  ======================================================
@@ -416,7 +416,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
  
    function automatic void plan_block(input int block);
      dec_plan[dec_plan_count] = block;
-@@ -833,6 +840,16 @@
+@@ -886,6 +893,16 @@
        take_decoded_word();
    end
  
@@ -433,7 +433,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
    function automatic void take_decoded_word();
      logic [33:0] got;
      logic [33:0] expected;
-@@ -851,6 +868,10 @@
+@@ -904,6 +921,10 @@
      if (dec_first && dec_in_block)
        fail($sformatf("dec_first inside decoded block %0d at word %0d with no core reset", dec_plan_position, dec_offset));
      dec_expect_first = 1'b0;
@@ -444,7 +444,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
      if (got !== expected)
        fail($sformatf("decoded block %0d (case block %0d) word %0d: got first %b last %b data %08h, expected first %b last %b data %08h",
                       dec_plan_position, block, dec_offset, got[33], got[32], got[31:0], expected[33], expected[32], expected[31:0]));
-@@ -1057,13 +1078,6 @@
+@@ -1216,13 +1237,6 @@
  
    // A full-K block, then every listed memory word through MEM_ADDR.
    task automatic run_fullk(input string name);
@@ -458,7 +458,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
      load_case(name, 1'b1);
      start_up();
      configure();
-@@ -1073,7 +1087,25 @@
+@@ -1232,7 +1246,25 @@
      send_words(0, BLOCK_WORDS);
      wait_decoded(1);
      end_idle();
@@ -484,7 +484,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
      step = "memory contents";
      allow(mem_count * 600.0 + 10_000.0);
      foreach (wrong[m]) begin
-@@ -1088,8 +1120,16 @@
+@@ -1247,8 +1279,16 @@
        parts = (expected[127:64] != 0 || i == 0 || mem_list[i - 1][139:136] != mem_list[i][139:136]) ? 4 : 2;
        read_memory(macro, word, parts, OKAY, got);
        // A block never writes bits 63:56 of an extrinsic word.
@@ -502,7 +502,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
        checks++;
        listed[macro]++;
        if (got !== expected) begin
-@@ -1100,6 +1140,8 @@
+@@ -1259,6 +1299,8 @@
      foreach (listed[m])
        if (listed[m] > 0)
          $display("%s: macro %0d, %0d of %0d listed words differ", name, m, wrong[m], listed[m]);
@@ -511,7 +511,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
    endtask
  
    // rst_n falls while samples and decoded words both flow and a table write
-@@ -1325,7 +1367,8 @@
+@@ -1539,7 +1581,8 @@
      for (int part = 0; part < 4; part++)
        apb_check(REG_TABLE_DATA0 + 12'(4 * part), 32'h0, 32'hFFFF_FFFF, "TABLE_DATA after presetn");
      expect_true(irq === 1'b0, "irq after presetn");
@@ -521,7 +521,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
  
      // the second block waits for its set
      wait_decoded(1);
-@@ -1427,7 +1470,8 @@
+@@ -1641,7 +1684,8 @@
        write_table_word(base + length, {4{32'h0F0F_0F0F}}, OKAY, "table write just past the running block's region");
      apb_write(REG_BIST_START, 32'h1, REFUSED, "BIST_START while a block runs");
      read_memory(ILV_MACRO, base, 4, REFUSED, got);
@@ -531,7 +531,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
  
      // the set changes under the running block, which keeps its own copy
      apb_write(set_address(set, SET_CODE), 32'h0000_0028, OKAY, "set code while its block runs");
-@@ -1619,12 +1663,208 @@
+@@ -1833,12 +1877,208 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -740,7 +740,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
      begin
        int seed;
        if ($value$plusargs("seed=%d", seed)) begin
-@@ -1649,6 +1889,7 @@
+@@ -1863,6 +2103,7 @@
        "slow_clock":  run_slow_clock();
        default:       fail({"unknown test ", test_name});
      endcase

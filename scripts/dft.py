@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # dft.py
-# Scan shift, four-state and netlist BIST checks
+# Scan, four-state, BIST and bench checks on netlists
 # ----------------------------------------------------------------------
 import argparse
 import gzip
@@ -17,7 +17,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 BENCHES = ROOT / "tests" / "dft"
-BUILD = ROOT / "build" / "dft"
+BUILD = ROOT / os.environ.get("DFT_BUILD", "build/dft")
+BENCH = ROOT / "tb" / "cortes_teq_tb.sv"
 MODELS = sorted((ROOT / "rtl" / "models").glob("*.sv"))
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIB_DIR = FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM"
@@ -707,13 +708,71 @@ def bist_netlist(args):
 
 
 # ======================================================================
+# Top-level testbench on the netlist
+# ======================================================================
+
+# runs that hold the decoded-stream, rst_n pulse and stream-fault checks
+BENCH_TESTS = ["qam16", "reset_core", "qam32"]
+BENCH_PRINTED = 12
+
+
+def bench_run(binary, test, log, timeout):
+    # The bench ends a failed run with $error, so the exit code alone does
+    # not tell a failed check from a run that could not complete.
+    command = [str(binary), f"+test={test}", "+period_ns=1.176", "+verilator+rand+reset+2", "+verilator+seed+3"]
+    start = time.time()
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"run {test} timed out after {timeout} s, log in {log}")
+    text = Path(log).read_text(errors="replace")
+    failed = [line for line in text.splitlines() if line.startswith("FAIL ")]
+    if "BENCH FAIL" in text:
+        verdict = "FAIL"
+    elif result.returncode == 0 and re.search(r"^BENCH PASS\s*$", text, re.M) and not failed:
+        verdict = "PASS"
+    else:
+        raise CheckError(f"run {test} gave no verdict (exit {result.returncode}), log in {log}")
+    summary = re.search(r"^\S+: \d+ checks, .*$", text, re.M)
+    return verdict, failed, summary.group(0) if summary else "", time.time() - start
+
+
+def bench_netlist(args):
+    BUILD.mkdir(parents=True, exist_ok=True)
+    start = time.time()
+    known = re.findall(r'^\s*"(\w+)":\s+run_\w+\(', BENCH.read_text(), re.M)
+    unknown = [test for test in args.test or BENCH_TESTS if test not in known]
+    if unknown:
+        raise CheckError(f"no run {' '.join(unknown)} in {BENCH.name}")
+    netlist, cells, figures = prepare_netlist(args)
+    tag = Path(args.odb).stem
+    print(f"netlist: {netlist.name} written in {figures['netlist_s']:.0f} s")
+    directory = BUILD / f"obj_bench_{tag}"
+    build_s = verilate("cortes_teq_tb", [BENCH, cells] + MODELS + [netlist], directory, BUILD / f"bench_{tag}_build.log")
+    print(f"build: {build_s:.0f} s")
+    failures = 0
+    for test in args.test or BENCH_TESTS:
+        log = BUILD / f"bench_{tag}_{test}.log"
+        verdict, failed, summary, seconds = bench_run(directory / "cortes_teq_tb", test, log, args.timeout)
+        for line in failed[:BENCH_PRINTED]:
+            print(f"{test}: {line}")
+        if len(failed) > BENCH_PRINTED:
+            print(f"{test}: {len(failed) - BENCH_PRINTED} more failed checks in {log}")
+        print(f"{test}: {summary}, {seconds:.0f} s {'ok' if verdict == 'PASS' else 'FAIL'}")
+        failures += verdict != "PASS"
+    print(f"time: total {time.time() - start:.0f} s")
+    return failures
+
+
+# ======================================================================
 # Main
 # ======================================================================
 
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    for name in ("scan-shift", "four-state", "bist-netlist"):
+    for name in ("scan-shift", "four-state", "bist-netlist", "bench-netlist"):
         command = commands.add_parser(name)
         command.add_argument("--odb", default=str(ROOT / "build" / "flow" / "5_place.odb"))
         command.add_argument("--reuse", action="store_true", help="keep a netlist newer than the database")
@@ -721,11 +780,15 @@ def main():
     commands.choices["four-state"].add_argument("--unreset", action="store_true")
     commands.choices["four-state"].add_argument("--netlist", action="store_true")
     commands.choices["bist-netlist"].add_argument("--stuck", type=int, metavar="MACRO")
+    commands.choices["bench-netlist"].add_argument("--test", action="append", metavar="NAME",
+                                                   help=f"run of the testbench (default {' '.join(BENCH_TESTS)})")
+    commands.choices["bench-netlist"].add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     args = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
     try:
-        check = {"scan-shift": scan_shift, "four-state": four_state, "bist-netlist": bist_netlist}[args.command]
+        check = {"scan-shift": scan_shift, "four-state": four_state, "bist-netlist": bist_netlist,
+                 "bench-netlist": bench_netlist}[args.command]
         failures = check(args)
     except CheckError as error:
         print(f"{args.command}: ERROR {error}")

@@ -825,8 +825,61 @@ module cortes_teq_tb;
     dec_expect_first = 1'b1;
   endfunction
 
-  always @(negedge clk)
-    dec_ready <= ready_chance(ready_percent);
+  // receivers of the decoded stream
+  localparam int RECEIVER_RANDOM    = 0;
+  localparam int RECEIVER_ALTERNATE = 1;
+  localparam int RECEIVER_FOLLOWING = 2;
+
+  int     receiver          = RECEIVER_RANDOM;
+  bit     alternate_started = 1'b0;
+  longint alternate_phase   = 0;
+  logic   valid_before      = 1'b0;
+
+  always @(posedge clk)
+    valid_before <= dec_valid;
+
+  // The alternating receiver takes its phase from the first offer, so that
+  // it is ready in the cycles after each offer and never in the offer cycle.
+  always @(negedge clk) begin
+    case (receiver)
+      RECEIVER_ALTERNATE: begin
+        if (!alternate_started && dec_valid) begin
+          alternate_started = 1'b1;
+          alternate_phase   = cycle;
+        end
+        dec_ready <= alternate_started && (cycle - alternate_phase) % 2 == 1;
+      end
+      RECEIVER_FOLLOWING: dec_ready <= valid_before;
+      default:            dec_ready <= ready_chance(ready_percent);
+    endcase
+  end
+
+  // valid/ready protocol
+  bit          offer_pending   = 1'b0;
+  logic [33:0] offer_word      = '0;
+  longint      offer_cycle     = 0;
+  bit          reset_between   = 1'b0;
+  int          protocol_misses = 0;
+
+  always @(negedge rst_n)
+    reset_between = 1'b1;
+
+  // A word offered without a transfer is offered again, unchanged, at the
+  // next edge. A core reset in between may withdraw it.
+  always @(posedge clk) begin
+    if (core_checking && offer_pending && !reset_between && rst_n) begin
+      if (!dec_valid || {dec_first, dec_last, dec_data} !== offer_word) begin
+        protocol_misses++;
+        if (protocol_misses == 1)
+          fail($sformatf("dec_valid protocol: word %09h offered at clk edge %0d and not taken is %s at the next edge",
+                         offer_word, offer_cycle, dec_valid ? $sformatf("changed to %09h", {dec_first, dec_last, dec_data}) : "withdrawn"));
+      end
+    end
+    offer_pending = dec_valid && !dec_ready && rst_n;
+    offer_word    = {dec_first, dec_last, dec_data};
+    offer_cycle   = cycle;
+    reset_between = 1'b0;
+  end
 
   always @(posedge clk) begin
     if (core_checking && dec_valid && dec_ready)
@@ -884,6 +937,28 @@ module cortes_teq_tb;
     wait (dec_plan_position >= blocks);
   endtask
 
+  // As wait_decoded, but gives up after limit_ns, so that a run goes on to
+  // its next point.
+  task automatic wait_decoded_within(input int blocks, input realtime limit_ns, output bit arrived);
+    realtime start;
+    start = $realtime;
+    while (dec_plan_position < blocks && $realtime - start < limit_ns)
+      @(posedge clk);
+    arrived = dec_plan_position >= blocks;
+  endtask
+
+  // A block that never completes is cleared by a 16-cycle core reset, and
+  // the plan moves past it.
+  task automatic clear_stuck_block();
+    set_core_reset(1'b0);
+    repeat (16) @(posedge clk);
+    if (!dec_in_block && dec_plan_position < dec_plan_count)
+      dec_plan_position++;
+    cut_decoded_block();
+    set_core_reset(1'b1);
+    repeat (4) @(posedge pclk);
+  endtask
+
   // ----------------------------------------------------------------------
   // Start and end of a run
   // ----------------------------------------------------------------------
@@ -905,6 +980,8 @@ module cortes_teq_tb;
     finished = 1'b1;
     if (dec_plan_position < dec_plan_count)
       fail($sformatf("%0d of %0d expected decoded blocks arrived", dec_plan_position, dec_plan_count));
+    if (protocol_misses > 1)
+      $display("dec_valid protocol: %0d offers withdrawn or changed without a transfer", protocol_misses);
     $display("%s: %0d checks, %0d decoded words, %0d failed, %0.1f us simulated", test_name, checks, dec_words, failures,
              $realtime / 1000.0);
     if (failures == 0) begin
@@ -994,6 +1071,7 @@ module cortes_teq_tb;
       apb_write(REG_IRQ_STATUS, 32'h4, OKAY, "IRQ_STATUS clear");
       apb_check(REG_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS after clearing");
       expect_true(!irq, "irq stays 1 after IRQ_STATUS is cleared");
+      run_close_stream_faults();
       send_words(0, 30);
     end
 
@@ -1014,7 +1092,88 @@ module cortes_teq_tb;
       apb_check(REG_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS after a header inside a block");
     if (name == "mixed")
       run_exchanged_sets();
+    if (name == "qam16")
+      run_receivers();
     end_idle();
+  endtask
+
+  // Stream faults closer together than a pclk period. Each one sets stream
+  // error, so none may cancel another. The group starts just after a pclk
+  // edge, so that all of it falls between the same two pclk edges.
+  task automatic send_stream_faults(input int count, input int spacing, output bit spaced);
+    longint previous;
+    spaced   = 1'b1;
+    previous = 0;
+    @(posedge pclk);
+    for (int k = 0; k < count; k++) begin
+      if (k > 0) begin
+        repeat (spacing - 1) begin
+          @(negedge clk);
+          smp_valid <= 1'b0;
+        end
+      end
+      @(negedge clk);
+      smp_valid <= 1'b1;
+      smp_first <= 1'b0;
+      smp_data  <= smp_list[3 + k][39:0];
+      @(posedge clk);
+      while (!smp_ready) begin
+        spaced = 1'b0;
+        @(posedge clk);
+      end
+      if (k > 0 && cycle - previous != spacing)
+        spaced = 1'b0;
+      previous = cycle;
+    end
+    @(negedge clk);
+    smp_valid <= 1'b0;
+  endtask
+
+  task automatic run_close_stream_faults();
+    int    count [4];
+    int    spacing [4];
+    bit    spaced;
+    string what;
+    count   = '{2, 4, 2, 2};
+    spacing = '{1, 1, 2, 3};
+    for (int point = 0; point < 4; point++) begin
+      what = spacing[point] == 1 ? $sformatf("%0d stream faults in consecutive clk cycles", count[point])
+                                 : $sformatf("2 stream faults %0d clk cycles apart", spacing[point]);
+      step = what;
+      send_stream_faults(count[point], spacing[point], spaced);
+      expect_true(spaced, $sformatf("%s: the words were not taken at that spacing", what));
+      repeat (20) @(posedge pclk);
+      expect_true(irq === 1'b1, $sformatf("%s: irq is %b twenty pclk cycles later", what, irq));
+      apb_check(REG_IRQ_STATUS, 32'h4, 32'h7, $sformatf("IRQ_STATUS after %s", what));
+      apb_write(REG_IRQ_STATUS, 32'h4, OKAY, "IRQ_STATUS clear");
+    end
+  endtask
+
+  // A block under each receiver that is ready only in cycles in which a
+  // word offered for one cycle alone would be withdrawn.
+  task automatic run_receivers();
+    string receiver_name [3];
+    bit    arrived;
+    int    words;
+    receiver_name = '{"random receiver", "receiver ready in every second cycle", "receiver ready after a cycle of dec_valid"};
+    end_idle();
+    for (int mode = RECEIVER_ALTERNATE; mode <= RECEIVER_FOLLOWING; mode++) begin
+      step = receiver_name[mode];
+      allow(2 * block_budget_ns(set_iterations(block_set(0))) + 20_000.0);
+      plan_block(0);
+      words             = dec_words;
+      alternate_started = 1'b0;
+      receiver          = mode;
+      send_block(0);
+      wait_decoded_within(dec_plan_count, block_budget_ns(set_iterations(block_set(0))), arrived);
+      if (!arrived) begin
+        fail($sformatf("%s: the block did not complete, %0d decoded words taken in %0.1f us",
+                       receiver_name[mode], dec_words - words, block_budget_ns(set_iterations(block_set(0))) / 1000.0));
+        clear_stuck_block();
+      end
+      receiver = RECEIVER_RANDOM;
+      end_idle();
+    end
   endtask
 
   // The two sets exchange their contents between blocks, and the first
@@ -1259,6 +1418,61 @@ module cortes_teq_tb;
       wait_decoded(decoded + 1);
     end
     end_idle();
+    run_short_pulses(equalizer);
+  endtask
+
+  // rst_n pulses of a fraction of a clk cycle to a few cycles at points
+  // across the first equalizer pass. Four pclk cycles after each pulse the
+  // core must be idle and take the next block.
+  task automatic run_short_pulses(input longint equalizer);
+    real     width [3];
+    int      percent [4];
+    int      iterations;
+    int      decoded;
+    int      words;
+    bit      arrived;
+    string   what;
+    logic [31:0] status;
+    width      = '{0.2, 1.0, 3.0};
+    percent    = '{15, 40, 65, 90};
+    iterations = set_iterations(block_set(0));
+    stream_percent = 100;
+    ready_percent  = 80;
+    foreach (width[w]) begin
+      foreach (percent[p]) begin
+        what = $sformatf("%0.1f clk cycle rst_n pulse at %0d%% of the equalizer pass", width[w], percent[p]);
+        step = {"block before a ", what};
+        allow(2 * block_budget_ns(iterations) + 30_000.0);
+        decoded = dec_plan_position;
+        words   = dec_words;
+        send_block(0);
+        wait (cycle >= feeder_end_cycle + 256 + equalizer * percent[p] / 100);
+        step = what;
+        @(negedge clk);
+        #(clk_period_ns / 4.0);
+        rst_n = 1'b0;
+        #(width[w] * clk_period_ns);
+        rst_n = 1'b1;
+        expect_true(dec_words == words && !dec_in_block, $sformatf("decoded words came before the %s", what));
+        cut_decoded_block();
+
+        step = {"block after a ", what};
+        repeat (4) @(posedge pclk);
+        plan_block(0);
+        start_block(0);
+        read_status(status);
+        expect_true((status & 32'h1E) == 32'h1 << STATUS_IDLE, $sformatf("STATUS %02h after the %s, core not idle", status[7:0], what));
+        wait_decoded_within(decoded + 1, block_budget_ns(iterations), arrived);
+        if (!arrived) begin
+          read_status(status);
+          fail($sformatf("block after the %s: %0d decoded words in %0.1f us, STATUS %02h", what, dec_words - words,
+                         block_budget_ns(iterations) / 1000.0, status[7:0]));
+          wait (!feeder_busy);
+          clear_stuck_block();
+        end
+        end_idle();
+      end
+    end
   endtask
 
   task automatic check_ready_rises();

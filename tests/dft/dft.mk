@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------
 # dft.mk
-# Scan shift, four-state reset and netlist BIST checks
+# Scan shift, four-state, netlist BIST and bench checks
 # ------------------------------------------------------------------------
 
 # DFT_DEPS may be emptied to check a database without running the flow.
@@ -9,9 +9,9 @@ DFT_DEPS  ?= place
 DFT_DIR    = build/dft
 DFT        = $(PYTHON) scripts/dft.py
 
-.PHONY: scan-shift four-state four-state-netlist bist-netlist dft dft-test
+.PHONY: scan-shift four-state four-state-netlist bist-netlist bench-netlist dft dft-test
 
-dft: scan-shift four-state four-state-netlist bist-netlist
+dft: scan-shift four-state four-state-netlist bist-netlist bench-netlist
 
 scan-shift: $(DFT_DEPS)
 	$(DFT) scan-shift --odb $(DFT_ODB)
@@ -24,6 +24,12 @@ four-state-netlist: $(DFT_DEPS)
 
 bist-netlist: $(DFT_DEPS)
 	$(DFT) bist-netlist --odb $(DFT_ODB)
+
+# testbench runs that hold the decoded-stream, rst_n pulse and stream-fault checks
+BENCH_NETLIST_TESTS ?= qam16 reset_core qam32
+
+bench-netlist: $(DFT_DEPS)
+	$(DFT) bench-netlist --odb $(DFT_ODB) $(addprefix --test ,$(BENCH_NETLIST_TESTS))
 
 # ------------------------------------------------------------------------
 # Bad inputs
