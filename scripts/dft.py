@@ -759,7 +759,7 @@ def bench_netlist(args):
             print(f"{test}: {line}")
         if len(failed) > BENCH_PRINTED:
             print(f"{test}: {len(failed) - BENCH_PRINTED} more failed checks in {log}")
-        print(f"{test}: {summary}, {seconds:.0f} s {'ok' if verdict == 'PASS' else 'FAIL'}")
+        print(f"{summary or test + ':'}, {seconds:.0f} s {'ok' if verdict == 'PASS' else 'FAIL'}")
         failures += verdict != "PASS"
     print(f"time: total {time.time() - start:.0f} s")
     return failures
