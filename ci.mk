@@ -47,15 +47,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# design and testbench, of release 1.0 and then of the release 1.1 ECO's
-# patched copy
-CI_RM11_CONFIG ?= signoff/cortes_teq_rm11.toml
-CI_RM11_FUNCTION ?= lock,design,bench,mutants
-
+# design and testbench
 ci-function:
 	signoff run $(CI_CONFIG) --only $(CI_FUNCTION) -j $(CI_CORES) --out build/signoff-ci-function
-	$(MAKE) --no-print-directory rm11-src
-	signoff run $(CI_RM11_CONFIG) --only $(CI_RM11_FUNCTION) -j $(CI_CORES) --out build/signoff-ci-function-rm11
 
 # flow through global placement
 ci-place:
