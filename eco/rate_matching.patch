@@ -260,8 +260,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                           running and the core not idle, set registers rewritten
                             under the running block, a block waiting for its table
                             accepting the table load and starting once it is marked
-                            loaded (R5)
-@@ -114,7 +117,9 @@
+                            loaded (R5), then a block whose set is unloaded as soon as
+@@ -116,7 +119,9 @@
  have. slow_clock runs with ``+period_ns=100``, and it and fullk_iter are
  listed as extra benches in ``signoff/cortes_teq.toml``, so the coverage
  and mutants checks run them, but the bench check does not, and they do
@@ -270,9 +270,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``signoff/cortes_teq_rm11.toml`` list the same runs on the cases of
 +``tests/cases/rm11``, with the following cases of section 3.
  
- The slow_clock run checks when a block takes its copy of the set. Once
- STATUS shows the block waiting or running, the copy is taken, and a
-@@ -149,7 +154,39 @@
+ The conflicts and slow_clock runs check when a block takes its copy of
+ the set. Once STATUS shows the block waiting or running, the copy is
+@@ -154,7 +159,39 @@
  ``FIGURE steady_to_ns``, the times of the two last decoded words, which
  bound the window of peak activity for power.
  
@@ -313,7 +313,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ===================
  
  With the default draw the benches catch 29 of 30 mutants over all
-@@ -164,6 +201,16 @@
+@@ -170,6 +207,16 @@
  Without the two extra benches, as at a release, the benches catch 28 of
  30 and 14 of 20.
  
@@ -330,7 +330,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The survivors are listed below by their number in the check's
  ``mutants.csv``, with the reason that each one is left.
  
-@@ -188,8 +235,8 @@
+@@ -202,8 +249,8 @@
                                                                        that edge, and the reset synchronizer holds the
                                                                        a-priori writer in reset for at least one more edge.
  105    ``teq_eq_rmw.sv`` 298      ``!read_valid`` dropped from        ``idle`` is read only at the end of an equalizer pass.
@@ -341,7 +341,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                                                                        583, 795 and, for 32QAM, 1,007), and the map from j to
                                                                        a mother position is monotonic. If its last bit is
                                                                        read from memory, the bit before it was read too and
-@@ -202,3 +249,30 @@
+@@ -216,3 +263,30 @@
                                                                        these entries fall in slots 0, 2, 4 and 6, and slot 7
                                                                        never holds one.
  =====  =========================  ==================================  ======================================================
@@ -521,7 +521,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
  
      // the second block waits for its set
      wait_decoded(1);
-@@ -1641,7 +1684,8 @@
+@@ -1644,7 +1687,8 @@
        write_table_word(base + length, {4{32'h0F0F_0F0F}}, OKAY, "table write just past the running block's region");
      apb_write(REG_BIST_START, 32'h1, REFUSED, "BIST_START while a block runs");
      read_memory(ILV_MACRO, base, 4, REFUSED, got);
@@ -531,7 +531,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
  
      // the set changes under the running block, which keeps its own copy
      apb_write(set_address(set, SET_CODE), 32'h0000_0028, OKAY, "set code while its block runs");
-@@ -1833,12 +1877,208 @@
+@@ -1862,12 +1906,208 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -740,7 +740,7 @@ diff -ruN a/tb/cortes_teq_tb.sv b/tb/cortes_teq_tb.sv
      begin
        int seed;
        if ($value$plusargs("seed=%d", seed)) begin
-@@ -1863,6 +2103,7 @@
+@@ -1892,6 +2132,7 @@
        "slow_clock":  run_slow_clock();
        default:       fail({"unknown test ", test_name});
      endcase

@@ -241,6 +241,12 @@ M3     6b0b5d5 RTL,   ``--only lock,design,       all mutants 29 of 30 (28 on th
        bench of       bench,coverage,mutants``    bench), control 15 of 20; survivor 13 in
        05885ad        with the fullk_iter run     ``teq_eq_cand`` caught by the two-iteration
                                                   memory listing; bench 16 of 16
+M4     0376bfb RTL,   ``--only lock,design,       control mutants 14 of 20 on the design's own
+       conflicts run  bench,coverage,mutants``    bench (13 of 20 before); survivor 91, the APB
+       with a 100 ns  ``-j 2``                    snapshot condition, caught by the conflicts
+       block start                                run; 92 left with its reason; all mutants 29
+                                                  of 30 (28 on the own bench); bench 16 of 16;
+                                                  mutants check 1,166 s
 T7     R5 final       ``make port-timing``        func: samples +135.0 / +36.9 ps, decoded
                                                   bits +167.2 / +48.5, APB +4,958.2 / +15.5
                                                   (setup SS / hold FF); shift hold at least

@@ -1594,6 +1594,9 @@ module cortes_teq_tb;
     int base;
     int length;
     logic [127:0] got;
+    logic [31:0]  status;
+    bit           seen;
+    real          period_ns;
     load_case("qam16", 1'b0);
     start_up();
     configure();
@@ -1660,6 +1663,32 @@ module cortes_teq_tb;
     apb_check(REG_STATUS, 32'h1 << STATUS_WAITING, 32'hC, "STATUS before the table is marked loaded");
     apply_configuration(1'b0, 1'b1);
     wait_decoded(2);
+    end_idle();
+
+    // The core copies the snapshot two to three clk cycles after the APB side
+    // takes it. clk runs at 100 ns until the block runs, so that the write
+    // after the STATUS read falls between the two.
+    step = "set unloaded as the block starts, clk at 100 ns";
+    plan_block(0);
+    period_ns     = clk_period_ns;
+    clk_period_ns = 100.0;
+    allow(block_budget_ns(set_iterations(set)) + 50_000.0);
+    stream_percent = 100;
+    start_block(0);
+    seen = 1'b0;
+    while (!seen && (feeder_busy || dec_plan_position == 2)) begin
+      read_status(status);
+      seen = status[STATUS_WAITING] || status[STATUS_RUNNING];
+    end
+    expect_true(seen, "STATUS never showed the block waiting or running");
+    apb_write(set_address(set, SET_CTRL), set_shadow[set][SET_CTRL] & ~32'h2, OKAY, "set control unloaded as its block starts");
+    wait_status(32'h1 << STATUS_RUNNING, 32'h1 << STATUS_RUNNING, 300 * clk_period_ns, "block after its set was unloaded at the start");
+    if (failures != 0)
+      finish_run();
+    clk_period_ns = period_ns;
+    allow(block_budget_ns(set_iterations(set)));
+    wait_decoded(3);
+    apb_write(set_address(set, SET_CTRL), set_shadow[set][SET_CTRL], OKAY, "set control loaded");
     end_idle();
   endtask
 

@@ -67,7 +67,7 @@ Figures that rest on the SRAM macros' typical-only models are estimates.
 | iteration cycles, 32QAM block | <= 25,000 | 22,768 | S11 | met |
 | die area | <= 48,330 um2 | 48,328 um2 (269.244 x 179.496 um) | S11 | met |
 | bench on RTL, gate-level simulation, equivalence, RTL match, structure, crossings | pass | bench 16 of 16 items, gatesim 24 of 24, equiv, rtl, structure, crossings pass | S11 | met |
-| mutants (all modules, control logic) | >= 85% of 30, >= 70% of 20 | 28 of 30 (93.3%), 15 of 20 (75%); at the release, on the design's own bench, 28 of 30 and 14 of 20 (70.0%); 29 of 30 with the fullk_iter run | S11, S12, M3 | met |
+| mutants (all modules, control logic) | >= 85% of 30, >= 70% of 20 | 28 of 30 (93.3%), 15 of 20 (75%); at the release, on the design's own bench, 28 of 30 and 14 of 20 (70.0%); 29 of 30 with the fullk_iter run; on the present RTL's draw 29 of 30 and 14 of 20, and 28 of 30 and 14 of 20 (70.0%) on the design's own bench | S11, S12, M3, M4 | met |
 | coverage, lines and branches | >= 90% | 98.6%, 96.6% | S11 | met |
 | synthesized cells | <= 144,000 | 121,040 (110,456 without buffers and ties) | S11 | met |
 | placed cells | about 48,000 | 121,148 (2.5 times) | S11 (`check-final`) | missed: the ISI unit, equalizer and decoder are 2.4 to 6 times their planned size (P1) |
@@ -89,7 +89,7 @@ Open:
 
 - The repair stage still misjudges a large new net: it estimated +15.3 ps before its route where its extraction gave -20.2 ps (a 74-load slew buffer on the `fill_pointer` select), and the threshold swap stage made 5 swaps to reach +7.9 ps. None is the aim.
 - The repair route stalled at 336 markers; the `eco-clean` stage clears them by rerouting the nets at the markers (28 minutes on R5).
-- Control mutants at the release are 14 of 20 (70.0%) on the design's own bench, exactly at the bar. The slow_clock run (the APB snapshot mutant) and the fullk_iter run (mutant 13 in `teq_eq_cand`, caught since release 1.0 by a memory listing after two iterations, run M3: 29 of 30) are extra benches, since the bench holds at most twelve runs, and do not count at a release (`tb/README.rst` section 3).
+- Control mutants are 14 of 20 (70.0%) on the design's own bench, exactly at the bar. The conflicts run catches the APB snapshot mutant by starting its last block with clk at 100 ns (run M4), and the six survivors are listed with their reasons in `tb/README.rst` section 3. The slow_clock and fullk_iter runs (the latter catches mutant 13 in `teq_eq_cand` by a memory listing after two iterations, run M3) are extra benches, since the bench holds at most twelve runs, and do not count at a release.
 - Hold at FF is +12.2 ps (shift) and +13.2 ps (func); a flat top-level timing with a larger hold uncertainty or early derate takes it from these (`doc/integration.rst` section 3.3).
 - The sign-off's DRC deck ran on 98 of the die's 486 windows, its default draw; the others were not run.
 - Cells added by the place stage (port buffers, tie cells) have no supply connection until the tree stage's `global_connect`; the placement database is therefore not complete for a grid analysis.
