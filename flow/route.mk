@@ -91,9 +91,13 @@ VT_HOLD_MARGIN  ?= 5
 
 # Nets at markers left by the repair route lose their wires and are
 # routed again (eco_clean.tcl); eco-vt reads 7_eco_clean.odb.
+# Nets with a wire within CLEAN_NEAR_UM of a rerouted net's guides are
+# routed as ordinary nets (held_route.py).
+CLEAN_NEAR_UM ?= 1.0
+
 eco-clean: eco
-	$(call stage,eco-clean,$(STAMPS)/eco flow/scripts/eco_clean.tcl flow/scripts/drc_check.tcl flow/scripts/held_route.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF),$(FLOW_DIR)/7_eco_clean.odb,\
-	  $(call route_held,$(DR_CORES),eco-clean) flow/scripts/eco_clean.tcl)
+	$(call stage,eco-clean,$(STAMPS)/eco flow/scripts/eco_clean.tcl flow/eco_clean_nets.txt flow/scripts/held_route.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF) $(CLEAN_NEAR_UM),$(FLOW_DIR)/7_eco_clean.odb,\
+	  CLEAN_NETS=flow/eco_clean_nets.txt HELD_NEAR_UM=$(CLEAN_NEAR_UM) $(call route_held,$(DR_CORES),eco-clean) flow/scripts/eco_clean.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_clean_summary.txt
 
 eco-vt: eco-clean

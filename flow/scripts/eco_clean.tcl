@@ -51,51 +51,46 @@ proc find_net {name} {
   return $net
 }
 
-# The router's check in a held route does not judge end-of-line and
-# corner rules where a held wire owns the end, so each round is judged
-# again by the router's own check on the written database, in a session
-# of its own, where every net is an ordinary one.
-proc full_check {odb report} {
-  set block_box [$::block getDieArea]
-  set box [list [$block_box xMin] [$block_box yMin] [$block_box xMax] [$block_box yMax]]
-  exec env CHECK_ODB=$odb CHECK_REPORT=$report CHECK_BOX=$box \
-    openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::script_dir/drc_check.tcl >@ stdout 2>@ stderr
-  if {![file exists $report]} {
-    error "eco_clean: the check wrote no report $report"
-  }
-  return [marker_count $report]
-}
-
 # The repair stage's router can stall with markers where new cells meet
 # old wires (336 on R5, unchanged from its third iteration to its 64th),
 # because it reroutes only the nets that the repair touched. Every net at
 # a marker, old or new, loses its wires and gets a new global route, and
 # held_route.py routes them again with every other wire held, up to three
 # rounds.
-set script_dir [file dirname [info script]]
-set router_report $reports/7_eco_drc.rpt
-set clean_report  $reports/7_eco_check.rpt
-set markers [full_check $flow_dir/7_eco.odb $clean_report]
-set marker_names [marker_nets $clean_report]
+#
+# The router does not judge end-of-line and corner rules where a held
+# wire owns the end, and the sign-off's routing check found such markers
+# between nets of the repair route and held wires. The nets at the
+# sign-off's markers on this flow's database are listed in
+# flow/eco_clean_nets.txt (scripts/routing_marker_nets.py) and routed
+# again in the first round with the router's, and held_route.py routes
+# every net within CLEAN_NEAR_UM of them as an ordinary net.
+set clean_report $reports/7_eco_drc.rpt
+set listed {}
+set list_file $::env(CLEAN_NETS)
+set in [open $list_file]
+while {[gets $in line] >= 0} {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend listed $line
+  }
+}
+close $in
+set markers [marker_count $clean_report]
 set rounds  0
-puts "eco_clean: [marker_count $router_report] markers in the repair route's report, $markers in the check of 7_eco.odb"
+puts "eco_clean: $markers markers after the repair route, [llength $listed] nets listed in $list_file"
 
 proc prepare_route {round} {
-  if {$::markers == 0 || $round > 3} {
+  if {$round > 3 || ($::markers == 0 && ($round > 1 || ![llength $::listed]))} {
     return {}
   }
-  set routed {}
-  foreach name $::marker_names {
-    set net [find_net $name]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend routed $name
-    }
+  set names [marker_nets $::clean_report]
+  if {$::markers > 0 && ![llength $names]} {
+    error "eco_clean: $::markers markers but no net named in $::clean_report"
   }
-  if {![llength $routed]} {
-    puts "eco_clean: $::markers markers in $::clean_report name no signal net, none is routed again"
-    return {}
+  if {$round == 1} {
+    set names [lsort -unique [concat $names $::listed]]
   }
-  set names $routed
   global_route -start_incremental
   set routed {}
   foreach name $names {
@@ -129,14 +124,10 @@ proc route_iterations {} {
 }
 
 proc after_route {round report} {
-  set round_odb $::flow_dir/7_eco_clean_round.odb
-  write_db $round_odb
-  set ::clean_report $::reports/7_eco_clean_check_$round.rpt
-  set ::markers [full_check $round_odb $::clean_report]
-  file delete $round_odb
-  set ::marker_names [marker_nets $::clean_report]
-  set ::rounds $round
-  puts "eco_clean: round $round, [marker_count $report] markers in the router's report, $::markers in the check"
+  set ::clean_report $report
+  set ::markers [marker_count $report]
+  set ::rounds  $round
+  puts "eco_clean: round $round, $::markers markers"
   return [expr {$::markers > 0 && $round < 3}]
 }
 

@@ -103,9 +103,12 @@ def signal_nets(block):
 # The router does not judge end-of-line, end-of-line keep-out and corner
 # spacing where the held shape owns the end or corner, and the sign-off
 # found 35 such markers between new and held wires (run S13). Nets with
-# a wire within NEAR_DISTANCE of a routed net's guides therefore stay
+# a wire within HELD_NEAR_UM of a routed net's guides can therefore stay
 # ordinary nets, which the router judges in full and may route again.
-NEAR_DISTANCE_UM = 1.0
+# Guides are a global-route cell wide, so in the repair route 1 um left
+# 43,361 nets free for 745 routed ones; eco-clean, which routes the nets
+# at the check's markers, uses it, and eco holds every other net.
+NEAR_DISTANCE_UM = float(os.environ.get("HELD_NEAR_UM", "0"))
 BIN_UM = 5.0
 
 
@@ -136,6 +139,8 @@ class BoxIndex:
 def near_index(block, route_names):
     margin = int(NEAR_DISTANCE_UM * block.getDbUnitsPerMicron())
     boxes = []
+    if NEAR_DISTANCE_UM <= 0:
+        return BoxIndex(block, boxes)
     for name in route_names:
         net = block.findNet(name)
         if net is None:
