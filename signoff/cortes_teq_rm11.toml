@@ -175,7 +175,7 @@ reason = "stream-fault toggle, which changes again only after its acknowledge sh
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.error_toggle_prev"]
+from   = ["u_apb.stream_error_ack"]
 reason = "acknowledge of the stream-fault toggle, the pclk copy of the synchronized toggle, which changes once for each change of the toggle"
 
 # data held under the handshakes
