@@ -28,6 +28,14 @@ and so did the release run S12 (``--release``) on the same database.
 The project's own checks passed on it in S11. The views of section 8
 are written from it. Its figures are listed below.
 
+Release 1.0's RTL has three faults that the current RTL mends: its
+``dec_valid`` falls after one cycle without a transfer, so a receiver
+must raise ``dec_ready`` in the cycle in which ``dec_valid`` is 1; a
+``rst_n`` pulse shorter than six clk cycles in the equalizer pass can
+leave the core running for good, so ``rst_n`` must be held low for at
+least six clk cycles; and two stream faults within a pclk period set
+no ``stream_error``. The mended RTL (run R7) is not yet signed off.
+
 ==========================================  =======================================================
 figure                                      S11 on R5's final database
 ==========================================  =======================================================

@@ -283,7 +283,7 @@ W4     b8c8782, R5    ``make views check-views    views stage's inputs unchanged
 W5     b8c8782, R5    the same, views stamp       views written again after S12 (678 s), all
                       removed                     13 files byte for byte equal to W4's; 34 of
                                                   34 pass; the damaged views fail 5 of 16
-Q1-Q8  R5 databases  detailed-route memory       the thread count, glibc's arenas and mmap
+Q1-Q8  R5 databases   detailed-route memory       the thread count, glibc's arenas and mmap
                       probes                      threshold leave the growth; jemalloc returns
                                                   each batch's pages (32.0 GB first quarter);
                                                   held nets take the repair route to 24.9 GiB
@@ -303,5 +303,25 @@ B4     1.1 patch      ECO configuration's lock,   bench 16 of 16, ``k2048_bit_er
                       design, bench, mutants      iteration cycles 22,768; mutants 29 of 30,
                                                   control 15 of 20; on 1.0's RTL 0 of 12 runs
                                                   pass (1,038 bit errors in k2048)
+T1     55537cd RTL    bench with the three new    FAIL bench 7 of 16 items: handshake in nine
+                      checks (270c437)            runs, both qam16 receivers take no word,
+                                                  qam32 IRQ_STATUS 0, 9 of 12 reset_core
+                                                  pulse points STATUS 04; the same on its
+                                                  synthesized netlist (``bench-netlist``)
+T2     dad6699 RTL    the same bench              bench 16 of 16 items
+R7     dad6699,       ``make finish`` from an     route 0 markers, -4.3 ps; repair 377 cells,
+       b0ceb17        empty ``build/``            745 nets, 18 markers; eco-clean 0 markers;
+                                                  0 swaps; finish +7.1 / +325.1 ps setup,
+                                                  +31.0 / +10.6 ps hold; route peak 38.5 GiB,
+                                                  eco 37.0 GiB (runs/r7-mended-rtl.rst)
+S14    b0ceb17, R7    ``make signoff-base         SIGNOFF FAIL: 26 passed; crossings 17 of 19,
+                      SIGNOFF_ARGS=--record``     clocks port skew 62.1 ps (FF) against 58.8,
+                                                  routing 15 markers; own checks pass but
+                                                  check-peaks
+X1     ce47970, R7    ``--only crossings``        19 of 19 with the acknowledge's port name
+X2     scripts        ``routing_marker_nets.py``  stops on an unparsed line (exit 1); S14's
+                      on a damaged report         report gives 15 markers, 21 nets
+R7b    R7, listed     ``make finish`` again       42 nets routed again, 20,895 left free;
+       nets                                       not signed off
 =====  =============  ==========================  ===========================================
 

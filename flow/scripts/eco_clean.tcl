@@ -43,12 +43,15 @@ proc marker_count {report} {
   return [regexp -all -line {^\s*violation type} [exec cat $report]]
 }
 
+# The sign-off's report writes names without the database's escapes
 proc find_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$::block findNet [string map {\\ ""} $name]]
+  foreach candidate [list $name [string map {\\ ""} $name] [string map {[ \\[ ] \\]} $name]] {
+    set net [$::block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
   }
-  return $net
+  return NULL
 }
 
 # The repair stage's router can stall with markers where new cells meet

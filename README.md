@@ -12,88 +12,94 @@ branch-metric lanes and 12 SRAM macros.
 
 ![routed layout](runs/final.png)
 
-The picture is the routed and filled database of run R5. The branch-metric lanes are green, the ISI unit yellow, the equalizer recursion and demapper cyan, the decoder magenta and the iteration controller orange; the APB registers, sample input and BIST are the small patches in other colours.
+The picture is the routed and filled database of run R7. The branch-metric lanes are green, the ISI unit yellow, the equalizer recursion and demapper cyan, the decoder magenta and the iteration controller orange; the APB registers, sample input and BIST are the small patches in other colours.
 The macro columns carry the reserved M7 bands, drawn in dark red.
 
 ## Status
 
-**Run R6** is release 1.0's RTL rebuilt (flow commits fdfe327 to
-9aac526) by `make` in a clean clone with the locked limits beside it.
-Release 1.0 (commit b8c8782, run R5) could not be rebuilt on the
-project's machine: its repair stage's detailed route needed more than
-the machine's 48 GiB and was killed by the kernel, because the router
-keeps every worker's data until a quarter of the die is done and glibc
-kept the freed pages. The flow now runs the detailed routes under
-jemalloc, routes the repair stages' nets with every other wire held,
-and records every stage's peak memory (`runs/r6-rebuild-memory.rst`).
-Up to the detailed route R6 repeats R5 exactly; from the repair stage
-on the database differs, so it would be released as 1.0.1. Release 1.0's
-figures, for comparison: setup +7.9 ps, hold +13.2 ps at FF, 44.46 mW
-(S11, commit b8c8782).
+**Release 1.0** (commit b8c8782, run R5) is the signed-off release
+(SIGNOFF PASS in S11 and S12). It could not be rebuilt on the project's
+machine: its repair stage's detailed route needed more than the
+machine's 48 GiB and was killed by the kernel, because the router keeps
+every worker's data until a quarter of the die is done
+(`runs/r6-rebuild-memory.rst`). Its RTL also had three faults: the
+decoded stream withdrew `dec_valid` after one cycle without a transfer,
+a one-cycle `rst_n` pulse in the equalizer pass hung the core, and two
+stream faults within a pclk period cancelled in IRQ_STATUS.
 
-R6's whole sign-off S13 (`make signoff-base SIGNOFF_ARGS=--record`,
-the same clone) ended **SIGNOFF FAIL on `routing` alone**: 28 checks
-passed, `lock` and `goals` among them, with setup +5.9 ps (SS) and hold
-+14.1 ps (FF); 35 markers lie between wires of the held repair route
-and the held wires. So release 1.0.1 is not declared, and release 1.0
-(R5, commit b8c8782, SIGNOFF PASS in S11 and S12) stays the
-signed-off release, although the committed flow no longer rebuilds it.
-The route stage's peak, 38.9 GiB, misses the 36 GiB limit; the repair
-stages, which killed the earlier rebuild, now peak at 31.1 GiB and
-9.7 GiB.
+**Run R7** is the mended RTL (commits a9ebd79 and dad6699) built from
+an empty `build/` with the flow's memory changes (`runs/r7-mended-rtl.rst`).
+Its sign-off S14 (`make signoff-base SIGNOFF_ARGS=--record`, commit
+b0ceb17) ended **SIGNOFF FAIL**: 26 checks passed, `lock` and `goals`
+among them, and `crossings`, `clocks` and `routing` failed.
+`crossings` passes on the same database with the acknowledge's entry
+renamed (ce47970). `clocks` misses the port skew by 0.7 ps at TT and
+3.3 ps at FF at the first flop of scan chain 23. `routing` has 15
+markers between nets of the held repair route and held wires. Release
+1.0.1 (the mended RTL) is therefore not declared. Run R7b routes the
+marker nets again (`flow/eco_clean_nets.txt`); its database has not had
+a whole sign-off. The route and repair stages peak at 38.5 and 37.0 GiB
+against the 36 GiB that a stage may take.
 
-**Release 1.1** (systematic-first rate matching as an ECO on this
-database) is in progress and not released. Its specification, model,
-cases, RTL and testbench patch (`eco/rate_matching.patch`), unit tests
-and ECO stages (`flow/rm11.mk`) are committed; its bench passes on the
-patched RTL with no bit error in the K = 2,048 32QAM block, and CI runs
-its function checks. The ECO stage has run on R5's database only up to
-its incremental global route, and its sign-off has not been run.
+The three faults are caught by checks in the design's own bench, which
+failed on the RTL before the mends (bench 7 of 16 items) and pass on
+the mended RTL and, in S14, on its final netlist (`gatesim`, `make
+bench-netlist`).
 
-The targets are listed below with S11's figures on R5 (commit b8c8782), the signed-off release 1.0.
+**Release 1.1** (systematic-first rate matching) is not pursued. Its
+patch (`eco/rate_matching.patch`) still applies to the mended RTL, and
+its ECO stages (`flow/rm11.mk`) ran on R5's database up to their global
+route at commit 55537cd; both stay outside the build, the sign-off and
+CI.
+
+The targets are listed below with S14's figures on R7 (commit b0ceb17).
 Figures that rest on the SRAM macros' typical-only models are estimates.
 
-| target | limit | measured (R5) | run | state |
+| target | limit | measured (R7) | run | state |
 |---|---|---|---|---|
-| lock, goals, record | pass, with the locked limits beside the clone | all three pass; record 18 of 18 figures within 2% | S11, S12 | met |
-| setup, routed | slack >= 0 | func +7.9 ps (SS), +272.2 (TT), +357.6 (FF); shift +4,765.6 ps (SS) | S11 | met |
-| hold, routed | slack >= 0 | func +42.1 ps (SS), +27.2 (TT), +13.2 (FF); shift +42.1, +27.2, +12.2 ps | S11 | met |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 0 pins over; worst slew 268.3 ps against 320 ps, worst load 18.5 fF against 23.04 fF | S11 | met |
-| clock pins of gates and macros | at least 10% under their slew limit at SS, no threshold swap on the tree | worst 181.5 ps against 320 ps (43.3% under) at `u_par1_ram`'s clock gate; macro pins at most 30 ps against 227 ps | R5's final clock pin report | met |
-| routing, DRC (sign-off deck), LVS, placement, macros, grid | no marker, pass | routing 0 markers, 0 opens, 0 shorts; drc 0 judged markers on 98 of 486 windows; lvs, placement, macros, grid pass | S11 | met |
-| clocks, corners, parasitics, sdc, constrained, exceptions | pass | all pass; clk port registers at most 52.2 ps from the mean (FF; limit 58.8) | S11 | met |
-| power at the workload's steady state | computed | 44.46 mW (estimate: stated macro power) | S11 | met |
-| static IR drop | <= 2.4% per rail at peak power (3% at 1.25 times it) | 1.58% VDD, 1.32% VSS; 1.99% and 1.65% at 1.25 times (estimates) | S11 | met |
-| iteration cycles, 32QAM block | <= 25,000 | 22,768 | S11 | met |
-| die area | <= 48,330 um2 | 48,328 um2 (269.244 x 179.496 um) | S11 | met |
-| bench on RTL, gate-level simulation, equivalence, RTL match, structure, crossings | pass | bench 16 of 16 items, gatesim 24 of 24, equiv, rtl, structure, crossings pass | S11 | met |
-| mutants (all modules, control logic) | >= 85% of 30, >= 70% of 20 | 28 of 30 (93.3%), 15 of 20 (75%); at the release, on the design's own bench, 28 of 30 and 14 of 20 (70.0%); 29 of 30 with the fullk_iter run; on the present RTL's draw 29 of 30 and 14 of 20, and 28 of 30 and 14 of 20 (70.0%) on the design's own bench | S11, S12, M3, M4 | met |
-| coverage, lines and branches | >= 90% | 98.6%, 96.6% | S11 | met |
-| synthesized cells | <= 144,000 | 121,040 (110,456 without buffers and ties) | S11 | met |
-| placed cells | about 48,000 | 121,148 (2.5 times) | S11 (`check-final`) | missed: the ISI unit, equalizer and decoder are 2.4 to 6 times their planned size (P1) |
-| SLVT share | <= 28% | 21.7% (26,319 of 121,148) | S11 (`check-final`) | met |
-| utilization, routed | 52% | 52.0% | S11 (`check-final`) | met |
-| M7 bands | >= 1/3 of M7 tracks, clear of signal | 35.1% (1,475 of 4,206 tracks), clear on the routed layout | S11 (`check-final`) | met |
-| scan chains, scan shift on the final netlist | 32, <= 500 flops, within 1, all flushed | 32 chains of 410 to 411 flops (13,122), 32 of 32 flushed | S11 (`make dft`) | met |
-| memory BIST on the final netlist | all 12 macros pass over APB | BIST_FAIL 000, and the STATUS read that shows done ends 2,593 clk cycles after the BIST_START write; a stuck bit injected in `u_par1_ram` reads 008 | S11 (`make dft`) | met |
-| four-state reset | no control output X | none X on the RTL and the final netlist | S11 (`make dft`) | met |
-| hand-off views read back | LEF pins and edges, Liberty loads, arcs within 1 to 3 ps, stand-alone SDC | 34 of 34 items; arcs within 0.55 ps; port slacks from the view SDC within 0.5 ps | W5 | met |
-| own checks seen failing on bad inputs | each check | floorplan, DFT, threshold-swap guard, views and IR report each fail on their bad inputs | F3, D2, G2, W5, I3 | met |
+| lock, goals, record | pass, with the locked limits beside the clone | lock and goals pass; record wrote 16 figures to `runs/signoff.csv` (not compared) | S14 | met, record not yet judged |
+| setup, routed | slack >= 0 | func +7.1 ps (SS), +284.4 (TT), +401.0 (FF); shift +4,704.1 ps (SS) | S14 | met |
+| hold, routed | slack >= 0 | func +31.0 ps (SS), +25.8 (TT), +10.6 (FF); shift +31.0, +25.8, +10.4 ps | S14 | met |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 0 pins over; worst slew 291.6 ps against 320 ps, worst load 19.5 fF against 23.04 fF | S14 | met |
+| clock pins of gates and macros | at least 10% under their slew limit at SS, no threshold swap on the tree | worst 81.8% under at `u_decoder`'s clock gate; 0 threshold swaps | R7's `eco-vt` clock pin report | met |
+| routing | no marker | 15 markers (corner spacing M2 5, M4 3, M5 1; end-of-line keep-out M2 3, M3 3), each between a held-route net and a held wire; 0 opens, 0 shorts | S14 | missed (`signoff/pending`); R7b reroutes the nets, not signed off |
+| DRC (sign-off deck), LVS, placement, macros, grid | pass | all pass | S14 | met |
+| clocks | port registers within 5% of the period (58.8 ps) of their mean | 59.5 ps (TT), 62.1 ps (FF) at `u_eq_core/beta[134]`, the first flop of scan chain 23 | S14 | missed (`signoff/pending`) |
+| corners, parasitics, sdc, constrained, exceptions | pass | all pass | S14 | met |
+| crossings | every crossing listed with a true reason | 17 of 19 in S14 (the acknowledge's entry named its register); 19 of 19 with the port's name | S14, X1 | met at ce47970 |
+| power at the workload's steady state | computed | 44.75 mW (estimate: stated macro power) | S14 | met |
+| static IR drop | <= 2.4% per rail at peak power (3% at 1.25 times it) | 1.59% VDD, 1.32% VSS; 2.00% VDD at 1.25 times (estimates) | S14 | met |
+| iteration cycles, 32QAM block | <= 25,000 | 22,768 | S14 | met |
+| die area | <= 48,330 um2 | 48,328 um2 (269.244 x 179.496 um) | S14 | met |
+| bench on RTL, gate-level simulation, equivalence, RTL match, structure | pass | bench 16 of 16 items, gatesim 24 of 24 (synthesized and final netlists), equiv, rtl, structure pass | S14 | met |
+| mutants (all modules, control logic) | >= 85% of 30, >= 70% of 20 | 29 of 30 (96.7%), 14 of 20 (70.0%), on the design's own bench alone 28 of 30 and 14 of 20 | S14, M4 | met |
+| coverage, lines and branches | >= 90% | 98.6%, 96.6% | S14 | met |
+| synthesized cells | <= 144,000 | 120,464 | S14 | met |
+| placed cells | about 48,000 | 120,167 (2.5 times) | S14 (`check-final`) | missed: the ISI unit, equalizer and decoder are 2.4 to 6 times their planned size (P1) |
+| SLVT share | <= 28% | 22.3% (26,793 of 120,167) | S14 (`check-final`) | met |
+| utilization, routed | 52% | 51.8% | S14 (`check-final`) | met |
+| M7 bands | >= 1/3 of M7 tracks, clear of signal | 35.1% (1,475 of 4,206 tracks), clear on the routed layout | S14 (`check-final`) | met |
+| scan chains, scan shift on the final netlist | 32, <= 500 flops, within 1, all flushed | 32 chains of 410 to 411 flops, all flushed | S14 (`make dft`) | met |
+| memory BIST on the final netlist | all 12 macros pass over APB | BIST_FAIL 000; a stuck bit injected in `u_par1_ram` reads 008 | S14 (`make dft`) | met |
+| four-state reset | no control output X | none X on the RTL and the final netlist | S14 (`make dft`) | met |
+| the three RTL faults on the final netlist | the bench's checks pass | qam16, reset_core and qam32 pass (0 of 2,958 checks failed) | S14 (`make bench-netlist`) | met |
+| stage peak memory | <= 36 GiB | route 38.5 GiB, eco 37.0 GiB; every other stage within it (eco-clean 34.5 GiB) | R7 (`check-peaks`) | missed (`signoff/pending`) |
+| hand-off views read back | LEF pins and edges, Liberty loads, arcs, stand-alone SDC | not written from R7 (R5's passed 34 of 34, W5) | none | open |
+| own checks seen failing on bad inputs | each check | floorplan, DFT, threshold-swap guard, views, IR report and the marker list each fail on their bad inputs | F3, D2, G2, W5, I3, X2 | met |
 
 Open:
 
-- The block has 121,148 placed cells against about 48,000, 2.5 times the size asked for, because the ISI unit, the equalizer (recursion, demapper and control) and the decoder came out 2.4 to 6 times their planned size at first synthesis (`runs/p1-first-synthesis.rst`). No function can be cut, so the figure stands until a new architecture (`signoff/pending`).
-- R6's sign-off S13 fails `routing` with 35 markers between wires of the repair route and held wires, which the router's own check does not see (`signoff/pending`, `runs/r6-rebuild-memory.rst` section 4). Release 1.0.1 is therefore not declared.
-- The route stage peaks at 38.9 GiB against the 36 GiB that a stage may take (`check-peaks`); every other stage stays within it.
-- Release 1.1's block error rate at 32QAM K = 2,048 is 61.0% against 10% in the model (run L1, `signoff/pending`); its ECO has not been routed or signed off.
-
-- The repair stage still misjudges a large new net: it estimated +15.3 ps before its route where its extraction gave -20.2 ps (a 74-load slew buffer on the `fill_pointer` select), and the threshold swap stage made 5 swaps to reach +7.9 ps. None is the aim.
-- The repair route stalled at 336 markers; the `eco-clean` stage clears them by rerouting the nets at the markers (28 minutes on R5).
+- The block has 120,167 placed cells against about 48,000, 2.5 times the size asked for, because the ISI unit, the equalizer (recursion, demapper and control) and the decoder came out 2.4 to 6 times their planned size at first synthesis (`runs/p1-first-synthesis.rst`). No function can be cut, so the figure stands until a new architecture (`signoff/pending`).
+- S14 fails `routing` with 15 markers between nets of the held repair route and held wires, which the router does not judge against held wires. `flow/eco_clean_nets.txt` lists their 21 nets, which `eco-clean` now routes again with every net within 1 um of them free (run R7b, `runs/r7-mended-rtl.rst` section 6); R7b's database has not had a whole sign-off.
+- S14 fails `clocks`: the first flop of scan chain 23 (`u_eq_core/beta[134]`) is clocked 62 ps after the mean of the clk port registers at FF, against 58.8 ps. No clock repair of chain heads has been made.
+- Release 1.0.1 is therefore not declared, and release 1.0 (R5) stays the signed-off release, which the committed flow no longer rebuilds.
+- The route stage peaks at 38.5 GiB and the repair stage at 37.0 GiB against the 36 GiB that a stage may take (`check-peaks`, `signoff/pending`); five settings have been tried (`runs/r7-mended-rtl.rst` section 2).
+- R7 ran as one `make finish` restarted twice from its stage, in the working checkout with an empty `build/`; it was not one `make signoff` in a fresh clone, and no views were written from it.
 - Control mutants are 14 of 20 (70.0%) on the design's own bench, exactly at the bar. The conflicts run catches the APB snapshot mutant by starting its last block with clk at 100 ns (run M4), and the six survivors are listed with their reasons in `tb/README.rst` section 3. The slow_clock and fullk_iter runs (the latter catches mutant 13 in `teq_eq_cand` by a memory listing after two iterations, run M3) are extra benches, since the bench holds at most twelve runs, and do not count at a release.
-- Hold at FF is +12.2 ps (shift) and +13.2 ps (func); a flat top-level timing with a larger hold uncertainty or early derate takes it from these (`doc/integration.rst` section 3.3).
-- The sign-off's DRC deck ran on 98 of the die's 486 windows, its default draw; the others were not run.
+- Hold at FF is +10.4 ps (shift) and +10.6 ps (func); a flat top-level timing with a larger hold uncertainty or early derate takes it from these (`doc/integration.rst` section 3.3).
+- The sign-off's DRC deck ran on its default draw of windows; the others were not run.
 - Cells added by the place stage (port buffers, tie cells) have no supply connection until the tree stage's `global_connect`; the placement database is therefore not complete for a grid analysis.
-
+- Release 1.1's block error rate at 32QAM K = 2,048 is 61.0% against 10% in the model (run L1, `signoff/pending`).
 
 ## Tools
 
@@ -118,16 +124,17 @@ floorplan check and the threshold-swap guard test. Other targets:
 | target | what it does |
 |---|---|
 | `make` | every stage to GDS, the whole sign-off and the own checks, the views, the IR estimate and both layout pictures |
-| `make signoff` | release 1.0's sign-off and own checks (`make signoff-base`: every stage to GDS, the whole sign-off, `check-final`, `dft`, `ir-report` and `check-peaks`), then the release 1.1 ECO's (`make signoff-rm11`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the block's sign-off and own checks (`make signoff-base`: every stage to GDS, the whole sign-off, `check-final`, `dft`, `ir-report` and `check-peaks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-peaks`, `make check-peaks-test` | every stage's peak memory against 36 GiB, and that check failing on a low limit and a missing record |
-| `make rm11-src`, `make rm11-eco` | the patched copy of `rtl/` and `tb/` in `build/rm11/src`, and the release 1.1 ECO on release 1.0's final database in `build/flow-rm11` |
+| `make rm11-src`, `make rm11-eco`, `make signoff-rm11` | the patched copy of `rtl/` and `tb/` in `build/rm11/src`, the rate-matching ECO on release 1.0's final database in `build/flow-rm11` (last run at 55537cd, on R5's database up to its global route) and its sign-off; outside the build, the sign-off and CI |
 | `make unit-rm11`, `make model-bler` | unit tests of the two changed units on the patched copy; the block error rate of both rate matchings (about 21 minutes) |
+| `python3 scripts/routing_marker_nets.py VIOLATIONS flow/eco_clean_nets.txt` | the nets at the sign-off's routing markers, for `eco-clean` to route again |
 | `make place`, `make cts grt route eco-shift eco eco-clean eco-vt finish` | the stamped stages; each is redone only when its inputs' content changes |
 | `make views` | hand-off views: abstract LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and the stand-alone SDC of both modes (`doc/integration.rst` section 8) |
 | `make check-views`, `make check-views-test` | the views read back against the final database, and that check failing on a damaged view |
 | `make ir-report`, `make ir-report-test` | static drop per rail at the workload's power and at 1.25 times it, with a drop map; and the report refusing bad inputs |
 | `make port-timing` | worst slack at each interface's ports, both modes |
-| `make check-final`, `make dft` | floorplan, band and chain checks on the routed database; scan shift, four-state reset and netlist BIST simulations |
+| `make check-final`, `make dft` | floorplan, band and chain checks on the routed database; scan shift, four-state reset, netlist BIST and the bench runs of the three RTL faults on the final netlist (`make bench-netlist`) |
 | `make check-floorplan-test`, `make dft-test`, `make eco-vt-guard-test` | each own check failing on its bad input |
 | `make unit`, `make model-test`, `make cases` | unit tests against the model, the model's checks, the case files |
 
