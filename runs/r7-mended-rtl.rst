@@ -199,14 +199,19 @@ FAIL on ``route`` and ``eco``.
 =========
 
 The 21 nets of S14's markers are listed in ``flow/eco_clean_nets.txt``
-(``scripts/routing_marker_nets.py``), and ``make finish`` ran
-``eco-clean``, ``eco-vt`` and ``finish`` again, with 42 nets to route (the 21 listed and the 21 of the repair route's markers) and 20,895 nets within 1 um of them left free. Its result is not recorded here.
+(``scripts/routing_marker_nets.py``), and ``make finish`` started
+``eco-clean`` again. It had 42 nets to route, the listed ones and those
+of the repair route's 18 markers, and left 20,895 nets within 1 um of
+them free. Its first iteration reached 25.9 GB at 30%, and the run was
+stopped there to leave the machine to CI, so the list's effect on the
+markers is not known.
 
 7 What is open
 ==============
 
 - Release 1.0.1 is not declared: S14 failed ``clocks`` and ``routing``
-  (section 5), and R7b's database has not had a whole sign-off.
+  (section 5), and R7b, which routes the marker nets again, did not
+  run to its end.
 - ``route`` and ``eco`` peak over 36 GiB (section 4).
 - No views were written from R7, and R7 was not rebuilt by one
   ``make signoff`` in a fresh clone.

@@ -321,7 +321,7 @@ S14    b0ceb17, R7    ``make signoff-base         SIGNOFF FAIL: 26 passed; cross
 X1     ce47970, R7    ``--only crossings``        19 of 19 with the acknowledge's port name
 X2     scripts        ``routing_marker_nets.py``  stops on an unparsed line (exit 1); S14's
                       on a damaged report         report gives 15 markers, 21 nets
-R7b    R7, listed     ``make finish`` again       42 nets routed again, 20,895 left free;
-       nets                                       not signed off
+R7b    R7, listed     ``make finish`` again       42 nets to route, 20,895 left free;
+       nets                                       stopped in its first iteration
 =====  =============  ==========================  ===========================================
 

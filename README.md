@@ -36,9 +36,9 @@ among them, and `crossings`, `clocks` and `routing` failed.
 renamed (ce47970). `clocks` misses the port skew by 0.7 ps at TT and
 3.3 ps at FF at the first flop of scan chain 23. `routing` has 15
 markers between nets of the held repair route and held wires. Release
-1.0.1 (the mended RTL) is therefore not declared. Run R7b routes the
-marker nets again (`flow/eco_clean_nets.txt`); its database has not had
-a whole sign-off. The route and repair stages peak at 38.5 and 37.0 GiB
+1.0.1 (the mended RTL) is therefore not declared. Run R7b, which routes the
+marker nets again (`flow/eco_clean_nets.txt`), was stopped in its first
+iteration. The route and repair stages peak at 38.5 and 37.0 GiB
 against the 36 GiB that a stage may take.
 
 The three faults are caught by checks in the design's own bench, which
@@ -62,7 +62,7 @@ Figures that rest on the SRAM macros' typical-only models are estimates.
 | hold, routed | slack >= 0 | func +31.0 ps (SS), +25.8 (TT), +10.6 (FF); shift +31.0, +25.8, +10.4 ps | S14 | met |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | 0 pins over; worst slew 291.6 ps against 320 ps, worst load 19.5 fF against 23.04 fF | S14 | met |
 | clock pins of gates and macros | at least 10% under their slew limit at SS, no threshold swap on the tree | worst 81.8% under at `u_decoder`'s clock gate; 0 threshold swaps | R7's `eco-vt` clock pin report | met |
-| routing | no marker | 15 markers (corner spacing M2 5, M4 3, M5 1; end-of-line keep-out M2 3, M3 3), each between a held-route net and a held wire; 0 opens, 0 shorts | S14 | missed (`signoff/pending`); R7b reroutes the nets, not signed off |
+| routing | no marker | 15 markers (corner spacing M2 5, M4 3, M5 1; end-of-line keep-out M2 3, M3 3), each between a held-route net and a held wire; 0 opens, 0 shorts | S14 | missed (`signoff/pending`); the rerun with the nets listed was stopped |
 | DRC (sign-off deck), LVS, placement, macros, grid | pass | all pass | S14 | met |
 | clocks | port registers within 5% of the period (58.8 ps) of their mean | 59.5 ps (TT), 62.1 ps (FF) at `u_eq_core/beta[134]`, the first flop of scan chain 23 | S14 | missed (`signoff/pending`) |
 | corners, parasitics, sdc, constrained, exceptions | pass | all pass | S14 | met |
@@ -90,7 +90,7 @@ Figures that rest on the SRAM macros' typical-only models are estimates.
 Open:
 
 - The block has 120,167 placed cells against about 48,000, 2.5 times the size asked for, because the ISI unit, the equalizer (recursion, demapper and control) and the decoder came out 2.4 to 6 times their planned size at first synthesis (`runs/p1-first-synthesis.rst`). No function can be cut, so the figure stands until a new architecture (`signoff/pending`).
-- S14 fails `routing` with 15 markers between nets of the held repair route and held wires, which the router does not judge against held wires. `flow/eco_clean_nets.txt` lists their 21 nets, which `eco-clean` now routes again with every net within 1 um of them free (run R7b, `runs/r7-mended-rtl.rst` section 6); R7b's database has not had a whole sign-off.
+- S14 fails `routing` with 15 markers between nets of the held repair route and held wires, which the router does not judge against held wires. `flow/eco_clean_nets.txt` lists their 21 nets, which `eco-clean` now routes again with every net within 1 um of them free; run R7b of that stage was stopped in its first iteration (`runs/r7-mended-rtl.rst` section 6), so a `make` from this commit builds a database that has not been judged.
 - S14 fails `clocks`: the first flop of scan chain 23 (`u_eq_core/beta[134]`) is clocked 62 ps after the mean of the clk port registers at FF, against 58.8 ps. No clock repair of chain heads has been made.
 - Release 1.0.1 is therefore not declared, and release 1.0 (R5) stays the signed-off release, which the committed flow no longer rebuilds.
 - The route stage peaks at 38.5 GiB and the repair stage at 37.0 GiB against the 36 GiB that a stage may take (`check-peaks`, `signoff/pending`); five settings have been tried (`runs/r7-mended-rtl.rst` section 2).
