@@ -75,7 +75,7 @@ Figures that rest on the SRAM macros' typical-only models are estimates.
 | mutants (all modules, control logic) | >= 85% of 30, >= 70% of 20 | 29 of 30 (96.7%), 14 of 20 (70.0%), on the design's own bench alone 28 of 30 and 14 of 20 | S14, M4 | met |
 | coverage, lines and branches | >= 90% | 98.6%, 96.6% | S14 | met |
 | synthesized cells | <= 144,000 | 120,464 | S14 | met |
-| placed cells | about 48,000 | 120,167 (2.5 times) | S14 (`check-final`) | missed: the ISI unit, equalizer and decoder are 2.4 to 6 times their planned size (P1) |
+| placed cells | about 48,000 | 120,167 (2.5 times; R5 121,148) | S14 (`check-final`) | missed: the ISI unit, equalizer and decoder are 2.4 to 6 times their planned size (P1) |
 | SLVT share | <= 28% | 22.3% (26,793 of 120,167) | S14 (`check-final`) | met |
 | utilization, routed | 52% | 51.8% | S14 (`check-final`) | met |
 | M7 bands | >= 1/3 of M7 tracks, clear of signal | 35.1% (1,475 of 4,206 tracks), clear on the routed layout | S14 (`check-final`) | met |
