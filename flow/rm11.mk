@@ -145,8 +145,8 @@ rm11_eco_openroad = SHIFT_SDC_FILE=$(SHIFT_SDC) SHIFT_MACROS_SDC_FILE=$(SHIFT_MA
   openroad -no_init -no_splash -threads $(1) -exit
 
 rm11-vt: rm11-route
-	$(call rm11_stage,rm11-vt,$(RM11_STAMPS)/rm11-route flow/scripts/eco_vt.tcl flow/scripts/eco_vt_footprint.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(RM11_CORES) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN),$(RM11_DIR)/7_eco_vt.odb,\
-	  VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) $(call rm11_eco_openroad,$(RM11_CORES)) flow/scripts/eco_vt.tcl)
+	$(call rm11_stage,rm11-vt,$(RM11_STAMPS)/rm11-route flow/scripts/eco_vt.tcl flow/scripts/eco_vt_footprint.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(RM11_CORES) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN) $(VT_PORT_MARGIN),$(RM11_DIR)/7_eco_vt.odb,\
+	  VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_PORT_MARGIN=$(VT_PORT_MARGIN) $(call rm11_eco_openroad,$(RM11_CORES)) flow/scripts/eco_vt.tcl)
 	@cat $(RM11_DIR)/reports/7_eco_vt_summary.txt
 
 rm11-finish: rm11-vt

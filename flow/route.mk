@@ -88,6 +88,11 @@ eco: eco-shift
 # so that no wire changes; hold stays at or above VT_HOLD_MARGIN (ps).
 VT_SETUP_MARGIN ?= 5
 VT_HOLD_MARGIN  ?= 5
+# How far inside sign-off's port register budget (5% of the period from
+# the mean arrival) the clock swaps bring each port register (ps); the
+# typical corner, which the stage does not load, lay between the slow
+# and the fast one in sign-off S14.
+VT_PORT_MARGIN  ?= 6
 
 # Nets at markers left by the repair route lose their wires and are
 # routed again (eco_clean.tcl); eco-vt reads 7_eco_clean.odb.
@@ -101,8 +106,8 @@ eco-clean: eco
 	@cat $(FLOW_DIR)/reports/7_eco_clean_summary.txt
 
 eco-vt: eco-clean
-	$(call stage,eco-vt,$(STAMPS)/eco-clean flow/scripts/eco_vt.tcl flow/scripts/eco_vt_footprint.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN),$(FLOW_DIR)/7_eco_vt.odb,\
-	  VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) $(call route_openroad,$(ROUTE_CORES)) flow/scripts/eco_vt.tcl)
+	$(call stage,eco-vt,$(STAMPS)/eco-clean flow/scripts/eco_vt.tcl flow/scripts/eco_vt_footprint.tcl flow/scripts/clock_pins.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(ROUTE_CORES) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN) $(VT_PORT_MARGIN),$(FLOW_DIR)/7_eco_vt.odb,\
+	  VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_PORT_MARGIN=$(VT_PORT_MARGIN) $(call route_openroad,$(ROUTE_CORES)) flow/scripts/eco_vt.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_vt_summary.txt
 
 finish: eco-vt

@@ -10,9 +10,11 @@
 # point, and needs no route. Each swap is checked against that rule
 # (eco_vt_footprint.tcl) before it is made.
 #
-# Cells of the clock network are never swapped: a faster tree cell
-# moves the arrival at every register below it. A slew miss on the
-# clock network is logged and left for the sign-off.
+# Cells of the clock network are swapped only to bring a late port
+# register back within its budget (section Port register clock
+# arrival): a faster tree cell moves the arrival at every register below
+# it. A slew miss on the clock network is logged and left for the
+# sign-off.
 #
 # The stage reads the repair stage's database and its own extraction
 # (7_eco_clean.spef), which holds for the swapped cells since no wire
@@ -106,6 +108,157 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew 
 set slew_before [slew_violators $reports/7_eco_vt_slew_before.txt]
 puts [format "eco_vt: before: setup %.1f ps, hold %.1f / %.1f ps, %d slew violators" \
         [sta::worst_slack -max -corner slow] {*}$hold_start [llength $slew_before]]
+
+# ------------------------------------------------------------------------
+# Port register clock arrival
+# ------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path to within 5% of the
+# clock period of the mean register arrival, at each corner. A tree
+# buffer placed across a macro from its loads leaves the leaves at the
+# far end of its net late. For the latest port register over the
+# target (the budget less VT_PORT_MARGIN, at the slow and the fast
+# corner), the tree buffers on its clock path below its clock gate are
+# made SLVT one at a time, from the register up; a swap stands if it
+# brings that register earlier by more than 0.5 ps and setup and hold
+# hold. These are the only swaps on the clock network, and like the
+# others they keep every wire. A register early by more than the target
+# cannot be mended by a faster cell; it is logged and left for the
+# sign-off.
+set port_margin $::env(VT_PORT_MARGIN)
+
+# Registers whose data pin an input port reaches or whose output
+# reaches an output port, by instance name (the selection of cts.tcl)
+proc port_register_names {} {
+  set untimed {clk pclk rst_n presetn scan_en test_mode}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $untimed} {
+      lappend inputs $port
+    }
+  }
+  set names {}
+  foreach inst [get_fanout -from $inputs -endpoints_only -only_cells] {
+    dict set names [get_full_name $inst] 1
+  }
+  foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+    dict set names [get_full_name $inst] 1
+  }
+  if {![dict size $names]} {
+    error "eco_vt: no register on a port path found"
+  }
+  return $names
+}
+
+# {pin_name {corner offset_ps ...}} for every port register clocked by
+# clk, against the mean of all its registers
+proc port_offsets {names} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict size $pins]} {
+    error "eco_vt: no register arrival measured on clk"
+  }
+  set offsets {}
+  dict for {pin corners} $pins {
+    if {![dict exists $names [get_full_name [$pin instance]]]} {
+      continue
+    }
+    foreach corner {slow fast} {
+      dict set offsets [get_full_name $pin] $corner \
+        [sta::time_sta_ui [expr {[dict get $corners $corner] - [dict get $means $corner]}]]
+    }
+  }
+  return $offsets
+}
+
+# The latest offset of a pin over both corners
+proc late_offset {offsets pin} {
+  return [tcl::mathfunc::max {*}[dict values [dict get $offsets $pin]]]
+}
+
+# The tree buffers and inverters that drive a register clock pin, from
+# the register up to the first clock gate or the clock port
+proc tree_cells {pin_name} {
+  set cells {}
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
+}
+
+proc swap_clock {inst master} {
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+}
+
+set port_names [port_register_names]
+set period     [get_property [get_clocks clk] period]
+set port_target [expr {0.05 * $period - $port_margin}]
+set port_swaps 0
+set port_given_up {}
+set setup_floor [expr {min([sta::worst_slack -max -corner slow], $setup_margin)}]
+set offsets [port_offsets $port_names]
+puts [format "eco_vt: %d port registers on clk, target %.1f ps from the mean" [dict size $offsets] $port_target]
+foreach pin [dict keys $offsets] {
+  foreach {corner offset} [dict get $offsets $pin] {
+    if {$offset < -$port_target} {
+      puts $log [format "# %s: %.1f ps early at %s, not mended by a swap" $pin $offset $corner]
+    }
+  }
+}
+for {set round 0} {$round < 40 && $port_swaps < 20} {incr round} {
+  set late ""
+  set late_value $port_target
+  foreach pin [dict keys $offsets] {
+    set value [late_offset $offsets $pin]
+    if {$value > $late_value && $pin ni $port_given_up} {
+      set late $pin
+      set late_value $value
+    }
+  }
+  if {$late eq ""} {
+    break
+  }
+  set kept 0
+  foreach inst [tree_cells $late] {
+    set master [slvt_master $inst]
+    if {$master eq ""} {
+      continue
+    }
+    set old [[$inst getMaster] getName]
+    swap_clock $inst $master
+    set trial [port_offsets $port_names]
+    set value [late_offset $trial $late]
+    if {$value < $late_value - 0.5 && [hold_holds] && [sta::worst_slack -max -corner slow] >= $setup_floor - 0.05} {
+      incr port_swaps
+      set kept 1
+      set offsets $trial
+      puts $log [format "%s %s %s port register %s %.1f -> %.1f ps" [$inst getName] $old $master $late $late_value $value]
+      break
+    }
+    swap_clock $inst $old
+  }
+  if {!$kept} {
+    lappend port_given_up $late
+    puts $log [format "# %s: %.1f ps late, no swap on its clock path brings it earlier" $late $late_value]
+  }
+}
+set port_worst 0.0
+foreach pin [dict keys $offsets] {
+  foreach {corner offset} [dict get $offsets $pin] {
+    set port_worst [expr {max($port_worst, abs($offset))}]
+  }
+}
+puts [format "eco_vt: %d clock swaps, port registers within %.1f ps of the mean" $port_swaps $port_worst]
 
 # ------------------------------------------------------------------------
 # Setup
@@ -261,4 +414,6 @@ puts [format "eco_vt: after %d swaps: setup %.1f ps, hold %.1f / %.1f ps, %d sle
         $swaps [sta::worst_slack -max -corner slow] {*}[hold_wns] [llength $slew_after]]
 report_clock_pins $reports/7_eco_vt_clock_pins.txt
 write_summary $reports/7_eco_vt_summary.txt \
-  [list "VT swaps" $swaps "slew violators" [llength $slew_after] "clock slew misses left" $clock_misses]
+  [list "VT swaps" $swaps "clock swaps for port registers" $port_swaps \
+     "port register offset (ps)" [format %.1f $port_worst] "slew violators" [llength $slew_after] \
+     "clock slew misses left" $clock_misses]
