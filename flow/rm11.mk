@@ -127,7 +127,7 @@ rm11_route_pass = RM11_ROUTE_PASS=$(1) RM11_DIR=$(RM11_DIR) RM11_HOLD_MARGIN=$(R
   openroad -python -no_splash -threads $(DR_CORES) flow/scripts/held_route.py flow/scripts/rm11_route.tcl
 
 rm11-route: rm11-grt
-	$(call rm11_stage,rm11-route,$(RM11_STAMPS)/rm11-grt flow/scripts/rm11_route.tcl flow/scripts/held_route.py $(RM11_SCRIPTS),$(DR_CORES) $(DR_ENV) $(RM11_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(RM11_DIR)/7_eco_clean.odb,\
+	$(call rm11_stage,rm11-route,$(RM11_STAMPS)/rm11-grt flow/scripts/rm11_route.tcl flow/scripts/held_route.py flow/scripts/router_grid.tcl $(RM11_SCRIPTS),$(DR_CORES) $(DR_ENV) $(RM11_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(RM11_DIR)/7_eco_clean.odb,\
 	  $(call rm11_route_pass,route) && \
 	  { grep -qx 1 $(RM11_DIR)/rm11_route_met.txt || $(call rm11_route_pass,repair); } && \
 	  cp $(RM11_DIR)/rm11_route.odb $(RM11_DIR)/7_eco_clean.odb && \

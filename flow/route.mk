@@ -29,7 +29,12 @@ ROUTE_CORES ?= 8
 # a worker's grid every few seconds, so they are returned at once.
 JEMALLOC    ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 JEMALLOC_CONF ?= dirty_decay_ms:0,muzzy_decay_ms:0
-DR_ENV       = MALLOC_CONF=$(JEMALLOC_CONF) LD_PRELOAD=$(if $(wildcard $(JEMALLOC)),$(JEMALLOC),$(error $(JEMALLOC) not found: install libjemalloc2))
+# What a worker keeps is mostly the shapes that it reads around its
+# area, which its neighbours read too. The detailed routes take gcells
+# twice as wide as the global router's (router_grid.tcl), so that a
+# worker reads half as many shapes twice.
+DR_GCELL_FACTOR ?= 2
+DR_ENV       = DR_GCELL_FACTOR=$(DR_GCELL_FACTOR) MALLOC_CONF=$(JEMALLOC_CONF) LD_PRELOAD=$(if $(wildcard $(JEMALLOC)),$(JEMALLOC),$(error $(JEMALLOC) not found: install libjemalloc2))
 
 # How much earlier than its budget a scan input may come when the tree
 # and global-route stages and eco repair its hold (ps); see cts.tcl.
@@ -57,7 +62,7 @@ grt: cts
 	@cat $(FLOW_DIR)/reports/7_grt_repair_summary.txt
 
 route: grt
-	$(call stage,route,$(STAMPS)/grt flow/scripts/route.tcl flow/scripts/upper_grid.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF),$(FLOW_DIR)/7_route.odb,\
+	$(call stage,route,$(STAMPS)/grt flow/scripts/route.tcl flow/scripts/upper_grid.tcl flow/scripts/router_grid.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF) $(DR_GCELL_FACTOR),$(FLOW_DIR)/7_route.odb,\
 	  $(DR_ENV) $(call route_openroad,$(DR_CORES)) flow/scripts/route.tcl)
 	@cat $(FLOW_DIR)/reports/7_route_summary.txt
 
@@ -77,7 +82,7 @@ eco-shift: route
 	@head -2 $(FLOW_DIR)/reports/7_eco_shift_hold_after.txt
 
 eco: eco-shift
-	$(call stage,eco,$(STAMPS)/eco-shift flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/held_route.py flow/scripts/spef_drop_nets.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF) $(ECO_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(FLOW_DIR)/7_eco.odb,\
+	$(call stage,eco,$(STAMPS)/eco-shift flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/held_route.py flow/scripts/router_grid.tcl flow/scripts/spef_drop_nets.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF) $(DR_GCELL_FACTOR) $(ECO_HOLD_MARGIN) $(ECO_SCAN_EARLY),$(FLOW_DIR)/7_eco.odb,\
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SCAN_EARLY=$(ECO_SCAN_EARLY) \
 	  $(call route_held,$(DR_CORES),eco) flow/scripts/eco.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_summary.txt
@@ -101,7 +106,7 @@ VT_PORT_MARGIN  ?= 6
 CLEAN_NEAR_UM ?= 1.0
 
 eco-clean: eco
-	$(call stage,eco-clean,$(STAMPS)/eco flow/scripts/eco_clean.tcl flow/eco_clean_nets.txt flow/scripts/held_route.py $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF) $(CLEAN_NEAR_UM),$(FLOW_DIR)/7_eco_clean.odb,\
+	$(call stage,eco-clean,$(STAMPS)/eco flow/scripts/eco_clean.tcl flow/eco_clean_nets.txt flow/scripts/held_route.py flow/scripts/router_grid.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF) $(DR_GCELL_FACTOR) $(CLEAN_NEAR_UM),$(FLOW_DIR)/7_eco_clean.odb,\
 	  CLEAN_NETS=flow/eco_clean_nets.txt HELD_NEAR_UM=$(CLEAN_NEAR_UM) $(call route_held,$(DR_CORES),eco-clean) flow/scripts/eco_clean.tcl)
 	@cat $(FLOW_DIR)/reports/7_eco_clean_summary.txt
 

@@ -28,6 +28,8 @@ from openroad import Design, Tech
 
 stage_script = sys.argv[1]
 stage_log = os.environ.get("STAGE_LOG", "")
+# The router's gcells are this many of the global router's (router_grid.tcl)
+gcell_factor = int(os.environ["DR_GCELL_FACTOR"])
 
 tech = Tech()
 design = Design(tech)
@@ -270,7 +272,11 @@ def route(block, names, report, iterations):
         clear_pin_access(block)
         held = hold_nets(block, names)
         try:
-            tcl(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
+            tcl(f"coarse_router_grid [ord::get_db_block] {gcell_factor}")
+            try:
+                tcl(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
+            finally:
+                tcl("restore_router_grid [ord::get_db_block]")
             release_nets(held)
             return names
         except Exception as error:
@@ -302,6 +308,7 @@ def route(block, names, report, iterations):
 # Stage
 # ------------------------------------------------------------------------
 
+tcl(f"source {os.path.join(os.path.dirname(os.path.abspath(__file__)), 'router_grid.tcl')}")
 tcl(f"source {stage_script}")
 block = design.getBlock()
 round_number = 1

@@ -6,6 +6,7 @@
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/summary.tcl
 source [file dirname [info script]]/upper_grid.tcl
+source [file dirname [info script]]/router_grid.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set reports  $flow_dir/reports
@@ -28,11 +29,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the only antenna step.
 # The layers come from set_routing_layers above.
 take_upper_grid [ord::get_db_block]
+coarse_router_grid [ord::get_db_block] $::env(DR_GCELL_FACTOR)
 detailed_route \
   -output_drc $reports/7_route_drc.rpt \
   -droute_end_iter 64 \
   -drc_report_iter_step 5 \
   -verbose 1
+restore_router_grid [ord::get_db_block]
 put_back_upper_grid [ord::get_db_block]
 
 check_antennas -report_file $reports/7_route_antennas.txt
