@@ -99,11 +99,12 @@ VT_HOLD_MARGIN  ?= 5
 # and the fast one in sign-off S14.
 VT_PORT_MARGIN  ?= 6
 
-# Nets at markers left by the repair route lose their wires and are
-# routed again (eco_clean.tcl); eco-vt reads 7_eco_clean.odb.
+# The repair route's nets and the nets at its markers lose their wires
+# and are routed again (eco_clean.tcl); eco-vt reads 7_eco_clean.odb.
 # Nets with a wire within CLEAN_NEAR_UM of a rerouted net's guides are
-# routed as ordinary nets (held_route.py).
-CLEAN_NEAR_UM ?= 1.0
+# routed as ordinary nets (held_route.py); at 300 um, over the die's
+# 269 um, that is every net, so that the router judges every wire.
+CLEAN_NEAR_UM ?= 300
 
 eco-clean: eco
 	$(call stage,eco-clean,$(STAMPS)/eco flow/scripts/eco_clean.tcl flow/eco_clean_nets.txt flow/scripts/held_route.py flow/scripts/router_grid.tcl $(SUMMARY_TCL) $(LIBRARY_TCL) $(SDC),$(DR_CORES) $(JEMALLOC) $(JEMALLOC_CONF) $(DR_GCELL_FACTOR) $(CLEAN_NEAR_UM),$(FLOW_DIR)/7_eco_clean.odb,\

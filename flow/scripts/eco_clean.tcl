@@ -63,11 +63,15 @@ proc find_net {name} {
 #
 # The router does not judge end-of-line and corner rules where a held
 # wire owns the end, and the sign-off's routing check found such markers
-# between nets of the repair route and held wires. The nets at the
-# sign-off's markers on this flow's database are listed in
-# flow/eco_clean_nets.txt (scripts/routing_marker_nets.py) and routed
-# again in the first round with the router's, and held_route.py routes
-# every net within CLEAN_NEAR_UM of them as an ordinary net.
+# between nets of the repair route and held wires (15 in S14, and 2 in
+# S15 with the listed nets' neighbours free). The first round therefore
+# routes the nets at the repair route's markers and any listed in
+# flow/eco_clean_nets.txt (the sign-off's markers on this flow's
+# database, scripts/routing_marker_nets.py) with every net within
+# CLEAN_NEAR_UM of them an ordinary net; route.mk sets it over the die's
+# size, so that no wire is held and the router judges every wire in
+# full, as in the route stage. A repair route with no marker and an
+# empty list is passed on as it is.
 set clean_report $reports/7_eco_drc.rpt
 set listed {}
 set list_file $::env(CLEAN_NETS)
