@@ -11,8 +11,8 @@ cortes-teq integration notes
 =======
 
 cortes-teq is one hard block, ``cortes_teq``, of 269.244 x 179.496 um
-in ASAP7. The release database is that of run R5, built from a clean
-clone with the RTL of commit 6b0b5d5. The ports are given in
+in ASAP7. The release database, release 1.0.1, is that of run R9,
+with the RTL of commit dad6699. The ports are given in
 ``doc/interface.rst``, and the floorplan, grid and bumps in
 ``doc/floorplan.rst``. ``make views`` writes the views for integration
 (section 8).
@@ -20,33 +20,37 @@ clone with the RTL of commit 6b0b5d5. The ports are given in
 1.1 Status
 ----------
 
-The release database, release 1.0, is that of run R5, the content of
-commit b8c8782 built in a clean clone. Its whole sign-off in both
-modes, S11 (``make signoff``, with the locked limits beside the clone),
-ended with SIGNOFF PASS, ``lock``, ``goals`` and ``record`` passing,
-and so did the release run S12 (``--release``) on the same database.
-The project's own checks passed on it in S11. The views of section 8
-are written from it. Its figures are listed below.
+Release 1.0.1 is run R9's database: release 1.0's design with three RTL
+faults mended, built by ``make finish`` at commits cfe9bc4 and ee51725
+(``runs/r8-r9-port-skew-router-grid.rst``). Its whole sign-off in both
+modes, S16 (``make signoff-base SIGNOFF_ARGS=--record``, with the
+locked limits beside the checkout), ended with SIGNOFF PASS, ``lock``
+and ``goals`` passing. The project's own checks passed on it in S16,
+and the views of section 8 were written from it and read back (W6).
+Its figures are listed below. The later sections give release 1.0's
+(R5's) figures where they say so; they were not measured again on R9.
 
-Release 1.0's RTL has three faults that the current RTL mends: its
-``dec_valid`` falls after one cycle without a transfer, so a receiver
-must raise ``dec_ready`` in the cycle in which ``dec_valid`` is 1; a
-``rst_n`` pulse shorter than six clk cycles in the equalizer pass can
-leave the core running for good, so ``rst_n`` must be held low for at
-least six clk cycles; and two stream faults within a pclk period set
-no ``stream_error``. The mended RTL (run R7) is not yet signed off.
+Release 1.0 (run R5, commit b8c8782) was signed off in S11 and S12. Its
+RTL has three faults that release 1.0.1 mends: its ``dec_valid`` falls
+after one cycle without a transfer, so a receiver must raise
+``dec_ready`` in the cycle in which ``dec_valid`` is 1; a ``rst_n``
+pulse shorter than six clk cycles in the equalizer pass can leave the
+core running for good, so ``rst_n`` must be held low for at least six
+clk cycles; and two stream faults within a pclk period set no
+``stream_error``.
 
 ==========================================  =======================================================
-figure                                      S11 on R5's final database
+figure                                      S16 on R9's final database
 ==========================================  =======================================================
-result                                      SIGNOFF PASS; 30 passed, lock, goals and record too
-setup slack, func SS / TT / FF, shift SS    +7.9 / +272.2 / +357.6 ps; shift +4,765.6 ps
-hold slack, func and shift, SS / TT / FF    +42.1 / +27.2 / +13.2 ps; shift +42.1 / +27.2 / +12.2 ps
-worst clock pin slew and its limit          181.5 ps against 320 ps at ``u_par1_ram``'s clock gate
-                                            (R5's final clock pin report)
-power at the workload's steady state        44.46 mW (estimate)
-static IR drop at that power (limit 2.4%)   1.58% / 1.32% (estimate)
-static IR drop at 1.25 times it (limit 3%)  1.99% / 1.65% (``make ir-report`` in S11, estimate)
+result                                      SIGNOFF PASS; 29 passed, lock and goals too
+setup slack, func SS / TT / FF, shift SS    +6.6 / +275.9 / +348.7 ps; shift +4,704.6 ps
+hold slack, func and shift, SS / TT / FF    +30.7 / +21.9 / +11.0 ps in both modes
+clk port registers from their mean          51.0 / 50.9 / 56.0 ps (SS / TT / FF) against 58.8 ps
+worst clock pin slew and its limit          56.5 ps against 320 ps at ``u_decoder``'s clock gate
+                                            (R9's clock pin report at SS)
+power at the workload's steady state        44.75 mW (estimate)
+static IR drop at that power (limit 2.4%)   1.59% / 1.32% (estimate)
+static IR drop at 1.25 times it (limit 3%)  2.00% / 1.65% (``make ir-report`` in S16, estimate)
 ==========================================  =======================================================
 
 The port slacks are listed in section 3.2.

@@ -323,5 +323,28 @@ X2     scripts        ``routing_marker_nets.py``  stops on an unparsed line (exi
                       on a damaged report         report gives 15 markers, 21 nets
 R7b    R7, listed     ``make finish`` again       42 nets to route, 20,895 left free;
        nets                                       stopped in its first iteration
+V1     3473673, R7    ``eco_vt.tcl`` on a copy    6 clock swaps; port register offset 62.1
+       eco-clean      of R7's ``7_eco_clean``     to 52.5 ps (FF); hold FF 10.6 to 12.5 ps
+R8     3473673, R7    ``make finish``:            42 nets, 20,895 free, 0 markers, 37.8
+                      eco-clean, eco-vt, finish   GiB; 6 clock swaps; setup +7.1 ps, hold
+                                                  +12.5 ps (FF) (r8-r9-port-skew-router-
+                                                  grid.rst)
+S15    3473673, R8    ``make signoff-base         SIGNOFF FAIL: 27 passed; clocks passes
+                      SIGNOFF_ARGS=--record``     (52.5 ps) but for its pending row;
+                                                  routing 2 markers (corner spacing M4);
+                                                  own checks pass but check-peaks
+G1     R7's global    one detailed route          gcells of 1.14 um: 14.4 GB at 20% and
+       route          iteration, seven threads    15.7 GB at 50% (R7 25.8 and 30.6 GB)
+R9     cfe9bc4,       ``make finish`` from R7's   route 0 markers, 23.0 GiB; repair 383
+       ee51725        global route                cells, 761 nets, 6 markers, 33.6 GiB;
+                                                  eco-clean with no net held 0 markers,
+                                                  23.8 GiB; 7 clock and 6 setup swaps;
+                                                  setup +6.6 ps, hold +6.1 ps (FF)
+S16    ee51725, R9    ``make signoff-base         **SIGNOFF PASS**: 29 passed, lock and
+                      SIGNOFF_ARGS=--record``     goals too; routing 0 markers; port skew
+                                                  56.0 ps; setup +6.6 ps, hold +11.0 ps
+                                                  (FF); own checks pass
+W6     ee51725, R9    ``make views check-views    views in 657 s; 34 of 34 pass; the
+                      check-views-test``          damaged views fail 5 of 16
 =====  =============  ==========================  ===========================================
 
