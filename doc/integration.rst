@@ -25,7 +25,8 @@ faults mended, built by ``make finish`` at commits cfe9bc4 and ee51725
 (``runs/r8-r9-port-skew-router-grid.rst``). Its whole sign-off in both
 modes, S16 (``make signoff-base SIGNOFF_ARGS=--record``, with the
 locked limits beside the checkout), ended with SIGNOFF PASS, ``lock``
-and ``goals`` passing. The project's own checks passed on it in S16,
+and ``goals`` passing, and so did the whole sign-off run again (S17,
+``record`` 18 of 18) and the release run S18 (``--release``). The project's own checks passed on it in S16,
 and the views of section 8 were written from it and read back (W6).
 Its figures are listed below. The later sections give release 1.0's
 (R5's) figures where they say so; they were not measured again on R9.

@@ -209,9 +209,13 @@ ee51725: the views were written in 657 s (peak 2,712,952 kB), and read
 back against the final database they pass 34 of 34 items; the damaged
 views fail 5 of 16, as the test expects.
 
-S17 (``signoff run`` again on the same database, which judges
-``record`` against S16's figures) and S18 (``--release``) were started
-at commit c331108 and had not ended when this record was written.
+S17 is ``signoff run signoff/cortes_teq.toml -j 7`` again on the same
+database at commit c331108, which judges ``record`` against S16's
+figures: **SIGNOFF PASS**, 30 checks passed, ``record`` 18 of 18 among
+them. S18, run beside it, is the same with ``--release``: **SIGNOFF
+PASS**, 30 passed; mutants 28 of 30 and, on the design's own bench, 14
+of 20 control mutants (70.0%). Both took about 55 minutes, the routing
+check about 50 of them.
 
 7 What is open
 ==============

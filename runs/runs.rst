@@ -346,5 +346,10 @@ S16    ee51725, R9    ``make signoff-base         **SIGNOFF PASS**: 29 passed, l
                                                   (FF); own checks pass
 W6     ee51725, R9    ``make views check-views    views in 657 s; 34 of 34 pass; the
                       check-views-test``          damaged views fail 5 of 16
+S17    c331108, R9    ``signoff run`` again,      **SIGNOFF PASS**: 30 passed, record 18
+                      whole, ``-j 7``             of 18
+S18    c331108, R9    ``signoff run --release``,  **SIGNOFF PASS**: 30 passed, record 18
+                      ``-j 7``                    of 18, control mutants 14 of 20;
+                                                  release 1.0.1
 =====  =============  ==========================  ===========================================
 

@@ -25,7 +25,7 @@ S16 (`make signoff-base SIGNOFF_ARGS=--record`, commit ee51725) ended
 **SIGNOFF PASS**: 29 checks passed, `lock` and `goals` among them, and
 `record` wrote its figures to `runs/signoff.csv` (c331108). The
 project's own checks passed on it, `check-peaks` included: every stage
-stayed within 36 GiB, the highest the repair stage at 33.6 GiB. The whole sign-off run again on the same database (S17), which judges `record` against those figures, and the release run (S18) had not ended at this commit.
+stayed within 36 GiB, the highest the repair stage at 33.6 GiB. The whole sign-off run again on the same database (S17, `signoff run` at c331108) judged `record` against those figures and ended **SIGNOFF PASS** with 30 checks passed, `record` 18 of 18 among them, and so did the release run S18 (`--release`; control mutants 14 of 20 on the design's own bench).
 
 Release 1.0 (commit b8c8782, run R5) was signed off (S11, S12) but
 could not be rebuilt on the project's machine: its repair stage's
@@ -56,7 +56,7 @@ Figures that rest on the SRAM macros' typical-only models are estimates.
 
 | target | limit | measured (R9) | run | state |
 |---|---|---|---|---|
-| lock, goals, record | pass, with the locked limits beside the clone | lock and goals pass; record wrote its figures to `runs/signoff.csv`; record not yet judged (S17 not ended) | S16, S17 | met, record not yet judged |
+| lock, goals, record | pass, with the locked limits beside the clone | lock and goals pass; record wrote its figures to `runs/signoff.csv`; record 18 of 18 in S17 and in the release run S18 | S16, S17, S18 | met |
 | setup, routed | slack >= 0 | func +6.6 ps (SS), +275.9 (TT), +348.7 (FF); shift +4,704.6 ps (SS) | S16 | met |
 | hold, routed | slack >= 0 | func +30.7 ps (SS), +21.9 (TT), +11.0 (FF); shift +30.7, +21.9, +11.0 ps | S16 | met |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | 0 pins over; worst slew 314.6 ps (FF) against 320 ps, worst load 19.0 fF against 23.04 fF | S16 | met |
