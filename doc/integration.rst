@@ -268,10 +268,11 @@ paths in the models are estimates (section 7).
 9 Release 1.1
 =============
 
-Release 1.1 changes the rate matching only: the ``K`` systematic bits
-are sent first, and the rate field holds the new step with 8 fraction
-bits, saturated at 16,383 (``doc/interface.rst``, specification section
-6). Software computes the step and ``j_p1``, ``j_p2`` and ``j_tail``
+Release 1.1 is the rate-matching patch ``eco/rate_matching.patch``,
+which is not applied. It changes the rate matching only: the ``K``
+systematic bits are sent first, and the rate field holds the new step
+with 8 fraction bits, saturated at 16,383 (specification section 6).
+Software computes the step and ``j_p1``, ``j_p2`` and ``j_tail``
 with the new formulas; a configuration written for release 1.0 decodes
 wrongly on release 1.1. The ECO keeps the ports, pins, outline, macros,
 grid and clock trunks, so no pin or outline change is planned; whether

@@ -127,10 +127,12 @@ address   name         type  fields
 0x100     SET0_CTRL    RW    0 valid, 1 table loaded, 3:2 outer iterations - 1,
                              7:4 dshift
 0x104     SET0_CODE    RW    11:0 K, 23:16 table base word
-0x108     SET0_RATE    RW    13:0 rm_step, the parity step with 8 fraction bits
-0x10C     SET0_JP1     RW    11:0 j_p1, the first parity bit
-0x110     SET0_JP2     RW    11:0 j_p2, the first bit of the second parity stream
-0x114     SET0_JTAIL   RW    11:0 j_tail, the first tail bit
+0x108     SET0_RATE    RW    13:0 rm_step = floor(4096 (3 K + 12) / N), the step over all
+                             mother positions with 12 fraction bits
+0x10C     SET0_JP1     RW    11:0 j_p1, the first transmitted bit whose mother position is
+                             at least K, or N where there is none
+0x110     SET0_JP2     RW    11:0 j_p2, the same for 2 K
+0x114     SET0_JTAIL   RW    11:0 j_tail, the same for 3 K
 0x120     SET1_*       RW    as set 0, at 0x120 to 0x134
 0x140     SET2_*       RW    as set 0, at 0x140 to 0x154
 0x160     SET3_*       RW    as set 0, at 0x160 to 0x174
@@ -167,21 +169,14 @@ STATUS bit 5 within 2 more pclk cycles.
 All fields reset to 0 on presetn, except SETn_CTRL bits 3:2, which reset
 to 3 (four iterations). A set is used with one modulation, which sets
 ``N`` for ``rm_step`` and the ``j`` fields. Software computes the four
-fields from ``K`` and ``N`` by the formulas of the specification,
-section 6. Transmitted bits below ``j_p1`` (``K``, or ``N`` where ``K``
-is larger) are the systematic bits, and ``rm_step`` spaces the parity
-and tail positions sent after them. ``rm_step`` is saturated at 16,383,
-so the field never wraps (for 16QAM with ``K`` from 1,800 to 1,855 the
-unsaturated value is larger).
+fields from ``K`` and ``N`` (specification, section 6): transmitted bit
+``j`` carries mother position ``(j rm_step) >> 12``, every position of
+the ``3 K + 12`` alike, and bits below ``j_p1`` are the systematic
+bits sent. ``rm_step`` is at most 13,585 and fits its field.
 K must lie in the accepted range of its modulation, 615 to 2,048 for
 16QAM and 770 to 2,048 for 32QAM, and the table region (base and
 ``ceil(K / 11)`` words) must lie inside the 256 words and hold a
 permutation of 0 to ``K`` - 1. Other tables give free results.
-
-Release 1.0 reads the same fields with its own mapping, in which
-``rm_step`` is ``floor(4096 (3 K + 12) / N)`` with 12 fraction bits
-over all mother positions (specification, section 6), so a set computed
-for one release is wrong for the other.
 
 5 Macro numbers
 ===============
@@ -293,4 +288,5 @@ event in the first 3 pclk cycles after presetn rises        may be lost
 ``block done`` is set when a block's last decoded word has been taken,
 ``BIST done`` when the BIST ends and ``stream error`` on a stream fault
 (section 2). An event is in IRQ_STATUS within 4 pclk cycles and on
-``irq`` within 5.
+``irq`` within 5, and a stream fault that follows another within 4 pclk
+cycles within 7 and 8.

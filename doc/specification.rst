@@ -323,86 +323,81 @@ The mother code has ``M = 3 K + 12`` positions: ``x(k)`` at ``m = k``,
 ``3 K + t`` in the order x(K), z(K), x(K+1), z(K+1), x(K+2), z(K+2),
 x'(K), z'(K), x'(K+1), z'(K+1), x'(K+2), z'(K+2).
 
-A block carries ``N = 464 B`` bits (1,856 or 2,320). The ``K``
-systematic bits are sent first, and only the ``2 K + 12`` parity and
-tail positions are punctured. Transmitted bit ``j`` is mother position
+A block carries ``N = 464 B`` bits (1,856 or 2,320), and all ``M``
+positions are punctured alike. Transmitted bit ``j`` is mother position
 
-    ``m(j) = j`` for ``j < K``
-    ``m(j) = K + (((j - K) rm_step) >> 8)`` for ``j >= K``
+    ``m(j) = (j rm_step) >> 12``
 
-so bit ``j >= K`` carries parity or tail position
-``p = ((j - K) rm_step) >> 8``, counted over z(k), z'(k) and the tail
-bits in the order above. The configuration gives
+with a step of 12 fraction bits,
 
-    ``rm_step = min(floor(256 (2 K + 12) / (N - K)), 16383)``
+    ``rm_step = floor(4096 (3 K + 12) / N)``.
 
-for ``K < N``. For ``K >= N`` every transmitted bit is systematic, and
-``rm_step`` is 16,383 and not used.
-
-With ``3 K + 12 >= N`` the quotient is at least 256, so ``p`` rises by
-at least one from bit to bit. A saturated step is still at least 256
-and below the quotient, so the last position ``p(N - K - 1)`` stays
-below ``2 K + 12``, and every transmitted bit has its own mother
-position. The step saturates for 16QAM with ``K`` from 1,800 to 1,855,
-where the quotient does not fit the 14-bit rate field. Without the
-limit, ``K`` = 1,800 would give 16,512, which the field wraps to 128, so
-that ``j`` = 1,800 and 1,801 would both carry z(0) (design review E1).
+With ``3 K + 12 >= N`` the step is at least 4,096, so ``m`` rises by at
+least one from bit to bit and ``m(N - 1)`` stays below ``M``: every
+transmitted bit has its own mother position. The largest step, 13,585
+(16QAM, ``K`` = 2,048), fits the 14-bit rate field.
 
 The configuration also gives the first ``j`` of each stream, the least
 ``j`` with ``m(j)`` at or above ``K``, ``2 K`` and ``3 K``, or ``N``
 where there is none:
 
-    ``j_p1 = min(K, N)``
-    ``j_p2 = min(K + ceil(256 K / rm_step), N)``
-    ``j_tail = min(K + ceil(512 K / rm_step), N)``
+    ``j_p1 = min(ceil(4096 K / rm_step), N)``
+    ``j_p2 = min(ceil(8192 K / rm_step), N)``
+    ``j_tail = min(ceil(12288 K / rm_step), N)``
+
+Bits below ``j_p1`` carry systematic positions, so a block sends
+``j_p1`` of its ``K`` systematic bits.
 
 The accepted ``K`` of each modulation are listed below. The lower bound
 is ``3 K + 12 >= N``, because with fewer mother positions than
-transmitted bits the step falls below 256 and two bits share a
+transmitted bits the step falls below 4,096 and two bits share a
 position, and the design has no repetition. The upper bound is the
 2,048 values of each decoder input memory and the 11-bit table entries,
 below the 4,095 that the 12-bit K field holds. Up to 2,048 the mother
 position (at most 6,155) fits 13 bits, ``j`` fits 12 bits, and the
-products ``j rm_step`` and ``K rm_step`` stay below 2^26.
+product ``j rm_step`` stays below 2^25.
 
-==========  =======  ===============  =================  ======================
-modulation  ``N``    accepted ``K``   saturated step     every bit systematic
-==========  =======  ===============  =================  ======================
-16QAM       1,856    615 to 2,048     1,800 to 1,855     1,856 to 2,048
-32QAM       2,320    770 to 2,048     none               none
-==========  =======  ===============  =================  ======================
+==========  =======  ===============  ===================
+modulation  ``N``    accepted ``K``   largest ``rm_step``
+==========  =======  ===============  ===================
+16QAM       1,856    615 to 2,048     13,585
+32QAM       2,320    770 to 2,048     10,868
+==========  =======  ===============  ===================
 
 Some configurations are given below as examples. At 32QAM with ``K`` =
-2,048 the parity positions sent run from 2,048 to 6,140, so no tail bit
-is sent.
+2,048 a block sends 772 of the 2,048 systematic bits and 4 of the 12
+tail positions.
 
 ==========  =======  ============  ========  ========  ==========
 modulation  ``K``    ``rm_step``   ``j_p1``  ``j_p2``  ``j_tail``
 ==========  =======  ============  ========  ========  ==========
-16QAM       615      256           615       1,230     1,845
-16QAM       700      312           700       1,275     1,849
-16QAM       1,800    16,383        1,800     1,829     1,856
-16QAM       1,855    16,383        1,855     1,856     1,856
-32QAM       770      256           770       1,540     2,310
-32QAM       800      271           800       1,556     2,312
-32QAM       2,048    3,866         2,048     2,184     2,320
+16QAM       615      4,098         615       1,230     1,845
+16QAM       700      4,660         616       1,231     1,846
+16QAM       1,800    11,943        618       1,235     1,852
+32QAM       770      4,099         770       1,539     2,309
+32QAM       800      4,258         770       1,540     2,309
+32QAM       2,048    10,868        772       1,544     2,316
 ==========  =======  ============  ========  ========  ==========
 
-The demapper forms ``p`` from its product ``j rm_step`` less
-``K rm_step``, a constant of the block, and selects the memory by
-comparing ``p`` with ``K`` and ``2 K``. The a-priori writer walks each
-parity and tail pass from the product ``(j_start - K) rm_step`` in steps
-of ``rm_step``, and the copy pass from 0 in steps of 256. For ``K >= N``
-the parity and tail passes are empty. The model forms ``m(j)`` both ways
-and checks them against each other and against the formula for every
-accepted ``K`` (``tests/model/test_rate_matching.py``).
+The demapper forms ``m(j)`` as bits 25:12 of the product
+``j rm_step``, made of two partial products with the step's low and
+high seven bits, and selects the memory by comparing ``m`` with ``K``,
+``2 K`` and ``3 K``. The a-priori writer walks the mother positions of
+each pass (copy from 0, parity from ``K`` and ``2 K``, tail from
+``3 K``) and writes bit ``j`` where bits 25:12 of its product equal the
+position. The product starts at ``j_start rm_step``, formed by shift
+and add, and steps by ``rm_step`` a bit. The model forms ``m(j)`` both
+ways and checks them against each other and against the formula for
+every accepted ``K`` (``tests/model/test_rate_matching.py``). The cases
+are in ``tests/cases/``.
 
-Release 1.0, which is still built from the committed RTL, punctures all
-``M`` positions alike: ``m(j) = (j rm_step) >> 12`` with
-``rm_step = floor(4096 M / N)``, and ``j_p1``, ``j_p2`` and ``j_tail``
-by the same definition. It accepts the same ``K``. At 32QAM with ``K`` =
-2,048 it sends 772 of the 2,048 systematic bits. Release 1.0's cases are
-in ``tests/cases/`` and release 1.1's in ``tests/cases/rm11/``.
+The rate-matching patch of release 1.1 (``eco/rate_matching.patch``),
+which is not applied, maps the same fields otherwise: it sends the
+``K`` systematic bits first and punctures only the ``2 K + 12`` parity
+and tail positions, with ``m(j) = K + (((j - K) rm_step) >> 8)`` for
+``j >= K`` and ``rm_step = min(floor(256 (2 K + 12) / (N - K)), 16383)``.
+A set computed for one mapping decodes wrongly under the other. The
+patch's cases are in ``tests/cases/rm11/``.
 
 Bit ``k`` of data symbol ``d`` of burst ``b`` is transmitted bit
 
@@ -421,86 +416,69 @@ the model's script ``model/rate_matching_bler.py`` on its test channel
 six-tap channel rounded to integer taps, with white noise at the stated
 Es/N0, and every block runs four outer iterations.
 
-Release 1.1 sends every systematic bit, so a block has the code rate
-``K / N``, and it decodes unless the first equalizer pass leaves more
-errors than that rate can correct. The first pass cancels h1 to h5 only
-with soft symbols formed from a-priori values, which are then subset
-means (section 4.2). At the sample scale of the cases a rounded tap
-after h0 is one unit against about 1.7 for h0 in 32QAM and 2.7 in
-16QAM, and a burst that has one leaves a large share of its bits wrong.
-At a low code rate the iterations remove them, and near ``K = N`` they
-do not.
+A block sends ``j_p1`` of its ``K`` systematic bits, a share that falls
+as ``K`` rises (615 of 615 at 16QAM ``K`` = 615, 618 of 1,800 at
+``K`` = 1,800), and it decodes only while the parity bits sent make up
+for the systematic bits that are not. The first equalizer pass cancels
+h1 to h5 only with soft symbols formed from a-priori values, which are
+then subset means (section 4.2). At the sample scale of the cases a
+rounded tap after h0 is one unit against about 1.7 for h0 in 32QAM and
+2.7 in 16QAM, and a burst that has one leaves a large share of its bits
+wrong for the iterations to remove.
 
-The share of failed blocks over ``K`` is listed below, for 40 blocks a
-point on the same seeds. The short channel is the workload's, and the
-last column takes the same seeds with h0 alone in every burst (run L2,
+The share of failed blocks over ``K`` on the workload's short channel
+is listed below, for 40 blocks a point on the same seeds (run L2,
 ``python3 model/rate_matching_bler.py --limits``).
 
-==========  =======  ======  =============  =============  ===============
-modulation  ``K``    SNR     1.0, short     1.1, short     1.1, h0 alone
-==========  =======  ======  =============  =============  ===============
-16QAM       640      18 dB   2%             2%             0%
-16QAM       900      18 dB   25%            12%            0%
-16QAM       1,200    18 dB   80%            42%            0%
-16QAM       1,500    18 dB   100%           75%            0%
-16QAM       1,800    18 dB   100%           95%            15%
-16QAM       1,855    18 dB   100%           98%            72%
-32QAM       800      22 dB   18%            18%            0%
-32QAM       1,024    22 dB   18%            18%            0%
-32QAM       1,280    22 dB   70%            28%            0%
-32QAM       1,536    22 dB   60%            57%            0%
-32QAM       1,792    22 dB   100%           60%            0%
-32QAM       2,048    22 dB   100%           60%            0%
-==========  =======  ======  =============  =============  ===============
+==========  =======  ======  =============
+modulation  ``K``    SNR     failed blocks
+==========  =======  ======  =============
+16QAM       640      18 dB   2%
+16QAM       900      18 dB   25%
+16QAM       1,200    18 dB   80%
+16QAM       1,500    18 dB   100%
+16QAM       1,800    18 dB   100%
+16QAM       1,855    18 dB   100%
+32QAM       800      22 dB   18%
+32QAM       1,024    22 dB   18%
+32QAM       1,280    22 dB   70%
+32QAM       1,536    22 dB   60%
+32QAM       1,792    22 dB   100%
+32QAM       2,048    22 dB   100%
+==========  =======  ======  =============
 
-16QAM with ``K`` from 1,856 to 2,048 never decodes, because bits
-x(N) to x(K - 1) are never sent. Such blocks are still processed in
-full, and the largest ``K`` sets the worst-case cycle count, which the
-throughput goal is held to.
+At 32QAM with ``K`` = 2,048, four outer iterations and 22 dB, 200 of
+200 blocks fail, with 138,899 bit errors (run L1, ``make model-bler``).
+Blocks that do not decode are still processed in full, and the largest
+``K`` sets the worst-case cycle count, which the throughput goal is
+held to.
 
-The block error rate target of release 1.1 is set for 32QAM at ``K`` =
-2,048 with four outer iterations at 22 dB on the workload's short
-channel: at most 10% over 200 blocks, where release 1.0's mapping fails
-every block. The figures of run L1 (``make model-bler``) are listed
-below.
-
-=========  ================  ===========  ==============
-mapping    failed blocks     BLER         bit errors
-=========  ================  ===========  ==============
-1.0        200 of 200        100.0%       138,899
-1.1        122 of 200        61.0%        37,378
-=========  ================  ===========  ==============
-
-The target is missed and stands in ``signoff/pending``. Each of the 122
-failed blocks has a burst with a tap after h0, and the 78 blocks with
-h0 alone in every burst all decode. The bench case ``k2048`` runs at
-the same 22 dB with four outer iterations on a channel of h0 alone
-(seed 2,048), and decodes with no bit error in the model.
-
+The patch of release 1.1, which is not applied, was made to decode such
+blocks, with a block error rate of at most 10% over 200 blocks at
+32QAM ``K`` = 2,048 and 22 dB as its target. In the model it fails 122
+of 200 blocks (61.0%, 37,378 bit errors, run L1), each with a burst
+that has a tap after h0, and the target stands in ``signoff/pending``.
 At the bench's own points the two mappings are compared on the same
 seeds, 100 blocks a point (run L1). The counts below are failed blocks,
 those that fail under one mapping alone, and bit errors.
 
-==========  =======  ======  ======  ============  ========  ========  ========  ========  ========  ========
-modulation  ``K``    SNR     iter.   channel       1.0       1.1       1.0 only  1.1 only  1.0 bits  1.1 bits
-==========  =======  ======  ======  ============  ========  ========  ========  ========  ========  ========
-32QAM       2,048    18 dB   4       short         100       77        23        0         72,123    23,584
-16QAM       700      11 dB   4       short         21        20        3         2         3,828     3,121
-32QAM       800      19 dB   4       short         23        24        1         2         5,655     5,245
-32QAM       800      40 dB   4       burst 3       46        44        3         1         9,753     9,365
+==========  =======  ======  ======  ============  ========  ========  ===========  ==========  ===========  ==========
+modulation  ``K``    SNR     iter.   channel       design    patch     design only  patch only  design bits  patch bits
+==========  =======  ======  ======  ============  ========  ========  ===========  ==========  ===========  ==========
+32QAM       2,048    18 dB   4       short         100       77        23           0           72,123       23,584
+16QAM       700      11 dB   4       short         21        20        3            2           3,828        3,121
+32QAM       800      19 dB   4       short         23        24        1            2           5,655        5,245
+32QAM       800      40 dB   4       burst 3       46        44        3            1           9,753        9,365
                                      dispersive
-32QAM       2,048    26 dB   1       dispersive    100       100       0         0         92,634    77,052
-32QAM       2,048    26 dB   2       dispersive    100       100       0         0         92,768    77,086
-16QAM       640      13 dB   4       short         4         5         2         3         613       576
-32QAM       900      20 dB   4       short         26        25        1         0         7,374     6,289
-==========  =======  ======  ======  ============  ========  ========  ========  ========  ========  ========
+32QAM       2,048    26 dB   1       dispersive    100       100       0            0           92,634       77,052
+32QAM       2,048    26 dB   2       dispersive    100       100       0            0           92,768       77,086
+16QAM       640      13 dB   4       short         4         5         2            3           613          576
+32QAM       900      20 dB   4       short         26        25        1            0           7,374        6,289
+==========  =======  ======  ======  ============  ========  ========  ===========  ==========  ===========  ==========
 
-Release 1.1 has fewer bit errors at every point, and fails one block
-more than release 1.0 at 32QAM ``K`` = 800 (19 dB), where two blocks
-fail under 1.1 alone and one under 1.0 alone, and at 16QAM ``K`` = 640
-(13 dB), with three against two. The target that 1.1 loses at no
-point is therefore missed at those two, and stands in
-``signoff/pending`` with the block error rate.
+The patch fails one block more than the design at 32QAM ``K`` = 800
+(19 dB) and at 16QAM ``K`` = 640 (13 dB), so its target of losing at
+no point is missed there too.
 
 7 Schedules and cycle budget
 ============================
