@@ -69,7 +69,7 @@ R12    moderate  outcomes of an APB access at a core reset edge were      window
 R13    moderate  16QAM read-modify-writes overran the decoder input       a 16QAM step takes at least 8 cycles            equalizer unit test at 24 lanes;     unit
                  memories at 19 lanes or more                                                                             see note 1
 R14    moderate  a stage's logic budget was 880 ps, not 950 ps            plan budgets 880 ps                             placed timing at the slow corner     pass P4
-R15    moderate  the plan misquoted the size bar                          the configured size is 96,000, so the bar is    cell counts of the first synthesis   miss R9
+R15    moderate  the plan misquoted the size bar                          the configured size is 96,000, so the bar is    cell counts of the first synthesis   miss R10
                                                                           144,000, which P1 meets; the design has         and of the routed database
                                                                           120,173 placed cells (R9), 2.5 times the
                                                                           48,000 asked for, a miss

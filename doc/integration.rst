@@ -11,7 +11,7 @@ cortes-teq integration notes
 =======
 
 cortes-teq is one hard block, ``cortes_teq``, of 269.244 x 179.496 um
-in ASAP7. The release database, release 1.0.1, is that of run R9,
+in ASAP7. The release database, release 1.0.1, is that of run R10,
 with the RTL of commit dad6699. The ports are given in
 ``doc/interface.rst``, and the floorplan, grid and bumps in
 ``doc/floorplan.rst``. ``make views`` writes the views for integration
@@ -20,16 +20,14 @@ with the RTL of commit dad6699. The ports are given in
 1.1 Status
 ----------
 
-Release 1.0.1 is run R9's database: release 1.0's design with three RTL
-faults mended, built by ``make finish`` at commits cfe9bc4 and ee51725
-(``runs/r8-r9-port-skew-router-grid.rst``). Its whole sign-off in both
-modes, S16 (``make signoff-base SIGNOFF_ARGS=--record``, with the
-locked limits beside the checkout), ended with SIGNOFF PASS, ``lock``
-and ``goals`` passing, and so did the whole sign-off run again (S17,
-``record`` 18 of 18) and the release run S18 (``--release``). The project's own checks passed on it in S16,
-and the views of section 8 were written from it and read back (W6).
-Its figures are listed below. The later sections give release 1.0's
-(R5's) figures where they say so; they were not measured again on R9.
+Release 1.0.1 is run R10's database, built from synthesis to GDS by one
+``make signoff`` in a fresh clone of commit 84746c5 with the locked
+limits beside it (``runs/r10-clean-rebuild.rst``). Its whole sign-off in
+both modes, S19, ended with SIGNOFF PASS, ``lock``, ``goals`` and
+``record`` passing, and the project's own checks passed on it. The
+views of section 8 were written from it and read back (W7). Its figures
+are listed below. The later sections give release 1.0's (R5's) figures
+where they say so; they were not measured again on R10.
 
 Release 1.0 (run R5, commit b8c8782) was signed off in S11 and S12. Its
 RTL has three faults that release 1.0.1 mends: its ``dec_valid`` falls
@@ -41,17 +39,17 @@ clk cycles; and two stream faults within a pclk period set no
 ``stream_error``.
 
 ==========================================  =======================================================
-figure                                      S16 on R9's final database
+figure                                      S19 on R10's final database
 ==========================================  =======================================================
-result                                      SIGNOFF PASS; 29 passed, lock and goals too
+result                                      SIGNOFF PASS; 30 passed, lock, goals and record too
 setup slack, func SS / TT / FF, shift SS    +6.6 / +275.9 / +348.7 ps; shift +4,704.6 ps
 hold slack, func and shift, SS / TT / FF    +30.7 / +21.9 / +11.0 ps in both modes
 clk port registers from their mean          51.0 / 50.9 / 56.0 ps (SS / TT / FF) against 58.8 ps
 worst clock pin slew and its limit          56.5 ps against 320 ps at ``u_decoder``'s clock gate
-                                            (R9's clock pin report at SS)
+                                            (R10's clock pin report at SS)
 power at the workload's steady state        44.75 mW (estimate)
 static IR drop at that power (limit 2.4%)   1.59% / 1.32% (estimate)
-static IR drop at 1.25 times it (limit 3%)  2.00% / 1.65% (``make ir-report`` in S16, estimate)
+static IR drop at 1.25 times it (limit 3%)  2.00% / 1.65% (``make ir-report`` after S19, estimate)
 ==========================================  =======================================================
 
 The port slacks are listed in section 3.2.

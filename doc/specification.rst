@@ -22,7 +22,7 @@ block, and the hard decisions leave on the decoded-bit stream.
 
 The block is one flat level, ``cortes_teq``, in ASAP7 at 850 MHz
 (1.176 ns), with 12 SRAM macros and 120,173 placed cells at 16 lanes
-(run R9; 121,148 in release 1.0, run R5). This is 2.5 times the 48,000
+(run R10; 121,148 in release 1.0, run R5). This is 2.5 times the 48,000
 placed cells that the block is scoped for, and a miss. The ISI unit, the equalizer and the decoder are
 2.4 to 6 times their planned size (section 2), and no function can be
 cut, so the count cannot be met without a new architecture. The number

@@ -351,5 +351,14 @@ S17    c331108, R9    ``signoff run`` again,      **SIGNOFF PASS**: 30 passed, r
 S18    c331108, R9    ``signoff run --release``,  **SIGNOFF PASS**: 30 passed, record 18
                       ``-j 7``                    of 18, control mutants 14 of 20;
                                                   release 1.0.1
+R10    84746c5        one ``make signoff`` in a   every stage as R9's; route 23.0 GiB,
+                      fresh clone, empty          repair 33.8 GiB, eco-clean 23.8 GiB;
+                      ``build/`` and HOME         3 h 47 min with S19 and the own checks
+                                                  (r10-clean-rebuild.rst); release 1.0.1
+S19    84746c5, R10   the whole sign-off in       **SIGNOFF PASS**: 30 passed, lock, goals
+                      R10's ``make signoff``,     and record 18 of 18; figures as S16; own
+                      ``-j 4``                    checks pass, check-peaks 14 of 14
+W7     84746c5, R10   ``make views check-views    views in 675 s; 34 of 34 pass; the
+                      check-views-test``          damaged views fail 5 of 16
 =====  =============  ==========================  ===========================================
 
