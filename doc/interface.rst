@@ -288,5 +288,4 @@ event in the first 3 pclk cycles after presetn rises        may be lost
 ``block done`` is set when a block's last decoded word has been taken,
 ``BIST done`` when the BIST ends and ``stream error`` on a stream fault
 (section 2). An event is in IRQ_STATUS within 4 pclk cycles and on
-``irq`` within 5, and a stream fault that follows another within 4 pclk
-cycles within 7 and 8.
+``irq`` within 5, and a stream fault within 7 and 8.
