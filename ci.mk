@@ -9,7 +9,7 @@ CI_CONFIG     ?= signoff/cortes_teq.toml
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_PLACED     ?= build/flow/5_place.odb
 CI_FLOORPLAN  ?= openroad -no_init -exit -python scripts/check_floorplan.py $(CI_PLACED)
-CI_STEPS       = early floorplan eco-vt-guard
+CI_STEPS       = early floorplan eco-vt-guard four-state
 
 .PHONY: ci ci-function ci-place $(addprefix ci-,$(CI_STEPS))
 
@@ -66,3 +66,8 @@ ci-floorplan:
 # swap rules of the threshold swap stage
 ci-eco-vt-guard:
 	$(MAKE) --no-print-directory eco-vt-guard-test
+
+# unknown values after reset on the RTL, and that check failing on its
+# bad input
+ci-four-state:
+	$(MAKE) --no-print-directory four-state four-state-test

@@ -1536,6 +1536,7 @@ module cortes_teq_tb;
     apb_check(REG_IRQ_ENABLE, 32'h0, 32'h7, "IRQ_ENABLE after presetn");
     apb_check(REG_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS after presetn");
     apb_check(REG_TABLE_ADDR, 32'h0, 32'hFF, "TABLE_ADDR after presetn");
+    apb_check(REG_BIST_FAIL, 32'h0, 32'hFFF, "BIST_FAIL after presetn, with no BIST run");
     for (int part = 0; part < 4; part++)
       apb_check(REG_TABLE_DATA0 + 12'(4 * part), 32'h0, 32'hFFFF_FFFF, "TABLE_DATA after presetn");
     expect_true(irq === 1'b0, "irq after presetn");
@@ -1817,7 +1818,10 @@ module cortes_teq_tb;
     plan_block(0);
     allow(100_000.0);
 
+    // The core's fail bits take no reset; BIST_FAIL must not show them
+    // before a BIST has ended.
     step = "BIST start";
+    apb_check(REG_BIST_FAIL, 32'h0, 32'hFFF, "BIST_FAIL before the first BIST");
     apb_write(REG_BIST_START, 32'h1, OKAY, "BIST_START while idle");
     bist_start_time = $realtime;
     repeat (4) @(posedge clk);

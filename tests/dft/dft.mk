@@ -9,7 +9,7 @@ DFT_DEPS  ?= place
 DFT_DIR    = build/dft
 DFT        = $(PYTHON) scripts/dft.py
 
-.PHONY: scan-shift four-state four-state-netlist bist-netlist bench-netlist dft dft-test
+.PHONY: scan-shift four-state four-state-netlist bist-netlist bench-netlist dft dft-test four-state-test
 
 dft: scan-shift four-state four-state-netlist bist-netlist bench-netlist
 
@@ -46,8 +46,11 @@ define dft_expect_fail
 	echo "dft-test: $(2) failed as it must"
 endef
 
-dft-test: $(DFT_DEPS)
-	$(call dft_expect_fail,scan-shift --odb $(DFT_ODB) --break-chain 5,broken-chain,^chain  5: pattern not seen at scan_out)
+# the RTL alone, also run by CI
+four-state-test:
 	$(call dft_expect_fail,four-state --unreset,unreset,^clk  dec_first: X or Z)
+
+dft-test: $(DFT_DEPS) four-state-test
+	$(call dft_expect_fail,scan-shift --odb $(DFT_ODB) --break-chain 5,broken-chain,^chain  5: pattern not seen at scan_out)
 	$(call dft_expect_fail,four-state --netlist --odb $(DFT_ODB) --unreset,unreset-netlist,^clk  dec_first: X or Z)
 	$(call dft_expect_fail,bist-netlist --odb $(DFT_ODB) --stuck 3,stuck-bit,^design: BIST_FAIL 008 (u_par1_ram).*FAIL)

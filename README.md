@@ -106,7 +106,8 @@ The test command, also run by CI (`.ci/run`):
 It runs the function checks (`signoff run --only
 lock,design,bench,coverage,mutants`) beside the flow from synthesis to
 global placement, then `signoff run --early` on the placed database, the
-floorplan check and the threshold-swap guard test. Other targets:
+floorplan check, the threshold-swap guard test, and the four-state reset
+check on the RTL with its bad input. Other targets:
 
 | target | what it does |
 |---|---|
@@ -122,7 +123,7 @@ floorplan check and the threshold-swap guard test. Other targets:
 | `make ir-report`, `make ir-report-test` | static drop per rail at the workload's power and at 1.25 times it, with a drop map; and the report refusing bad inputs |
 | `make port-timing` | worst slack at each interface's ports, both modes |
 | `make check-final`, `make dft` | floorplan, band and chain checks on the routed database; scan shift, four-state reset, netlist BIST and the bench runs of the three RTL faults on the final netlist (`make bench-netlist`) |
-| `make check-floorplan-test`, `make dft-test`, `make eco-vt-guard-test` | each own check failing on its bad input |
+| `make check-floorplan-test`, `make dft-test`, `make four-state-test`, `make eco-vt-guard-test` | each own check failing on its bad input (`four-state-test` needs only the RTL, and `dft-test` runs it too) |
 | `make unit`, `make model-test`, `make cases` | unit tests against the model, the model's checks, the case files |
 
 Build results go to `build/`, which is not committed.
