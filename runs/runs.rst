@@ -177,6 +177,16 @@ C6     af17982      ``.ci/run`` in a fresh clone, empty HOME,     4 passed, 0 fa
                                                                   exceptions 3/3), floorplan 10/10
 E5     R4 placed    early, derived outline                        PARTIAL: placement (taps), exceptions 3/3,
                                                                   constrained 19/19, sdc 21/21
+C9     a397f0f      ``.ci/run`` in a fresh clone, empty HOME      6 passed, 0 failed in 15 minutes: function PASS
+                                                                  (design, bench 16/16, coverage, mutants 29/30
+                                                                  and 14/20), early PASS, floorplan 10/10, guard
+                                                                  test, four-state on the RTL and its bad input
+C10    a397f0f and  ``.ci/run`` as C9, with the BIST_FAIL load    5 passed, 1 failed: four-state reads X in
+       the fault    fault made by hand (``teq_apb.sv`` line 331,  ``prdata`` at BIST_FAIL (586 ns); bench 16/16
+                    ``&&`` made ``||``)                           from zeros, coverage and mutants PASS
+B4     a397f0f and  the bench check's program, runs bist and      with the fault: both fail from all ones
+       the fault    reset_apb from zeros and from all ones        (BIST_FAIL FFF against 0), both pass from
+                    (``+verilator+rand+reset+1``)                 zeros; without it: all four pass
 =====  ===========  ============================================  ===================================================
 
 \* with LANES = 15.
