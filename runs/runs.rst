@@ -187,6 +187,9 @@ C10    a397f0f and  ``.ci/run`` as C9, with the BIST_FAIL load    5 passed, 1 fa
 B4     a397f0f and  the bench check's program, runs bist and      with the fault: both fail from all ones
        the fault    reset_apb from zeros and from all ones        (BIST_FAIL FFF against 0), both pass from
                     (``+verilator+rand+reset+1``)                 zeros; without it: all four pass
+N1     a397f0f,     ``scripts/dft.py bench-netlist``, runs bist   both pass on the placed netlist from a random
+       C9's placed  and reset_apb                                 start: bist 1,519 checks, reset_apb 1,964, 0
+       database                                                   failed
 =====  ===========  ============================================  ===================================================
 
 \* with LANES = 15.
